@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed twice by reading, against the statement of work, before and during the first RTL. Each
+row gives the failing case that the reading found, its severity, the fix now in the specification and the RTL
+(or the reason for none), and the test or run that covers it. Bench runs are named by their plusargs
+(``test=review`` and so on, in ``design.json``).
+
+First reading
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - k = 2, bucket width 4. A and B score 200 (bucket 50), C scores 199 (bucket 49), next bound 3. A
+       threshold that steps up one bucket a cycle is near 2 at the check, so the query ends and C's last
+       posting (+2, the best score) is dropped.
+     - serious
+     - Cumulative counts per bucket; t recomputed from them every cycle; the check waits for the header's
+       markers, so every earlier posting has reached the counts.
+     - ``test=review`` case R1; ``test=random`` trailer postings and final t against the model
+   * - R2
+     - k = 1, bucket width 4. A and B at 44 (bucket 11), the check ends the query at t = 11, a posting in
+       flight lifts A to 64 and t to 16, and B (final 84) is lost without a flag.
+     - serious
+     - t is latched at the decision; admission, the drain's cut and the trailer use the latched value.
+     - ``test=review`` case R2
+   * - R3
+     - Query N ends with shift 3 and final t 20; query N+1 latches shift 4 while N drains, so N's score 200
+       maps to bucket 12 and is not sent, and N's trailer shows N+1's t.
+     - serious
+     - Shift, final t, tag, reason, postings count, per-bucket counts and first words are frozen into a drain
+       context kept with the list.
+     - ``test=review`` case R3 (shift changed between back-to-back queries)
+   * - R4
+     - k = 128, bucket width 4. 600 documents tie at bucket 50 = t and fill the list; a later posting makes
+       one of the dropped documents the best, and it is refused.
+     - serious
+     - A candidate at exactly t is admitted only while more than 128 entries are free; the reserve serves
+       candidates above t. A later loss at or above the final t starts a rebuild (second reading, case 1).
+     - ``test=review`` case R4
+   * - R5
+     - A full list with entries in 24 buckets took 24 passes of 64 reads, so a following query of 2,048
+       postings waited about 1,000 cycles and the stream ran at 1.3 postings a cycle.
+     - serious
+     - Per-bucket entry counts and first words; each pass starts at its bucket's first word and stops when its
+       count is sent. Worst case stated in the specification (Drain).
+     - ``test=workload`` figure ``postings_per_kcycle_queries``; ``test=review`` case R5 (drain bound)
+   * - R6
+     - ``rst_n`` falls 0.4 ns before an edge with a beat being transferred; the beat counts as sent but the
+       input register clears, and flops whose reset arrives in the setup window clear a cycle apart.
+     - serious
+     - Each reset port is sampled by ``reset_sync`` in its own domain; the registered reset forces the ready
+       and valid outputs low and holds clock gates open.
+     - ``test=resets`` (each reset alone in mid-traffic, access in the first cycle after its end)
+   * - R7
+     - A core reset of 13 cycles lands just after the bridge raises a write request; the core sees it as new
+       after its reset and performs the write, while the APB side ends the access with ``apb_pslverr``.
+     - medium
+     - The bridge watches the core's synchronised reset for the whole wait and ends the access; minimum core
+       reset of 64 cycles (second reading, case 4); the core ignores a request found raised after its reset.
+     - ``test=review`` case R7 and ``test=resets`` (64-cycle reset in each cycle of the handshake)
+   * - R8
+     - A core reset after the first beat of tag 1; the rerun query gets tag 1 again and its first update goes
+       to the same word; the unreset previous-address register matches and the old word is forwarded.
+     - medium
+     - Forwarding is qualified by a valid bit that is reset, cleared in idle slots and cleared by the sweep.
+     - ``test=review`` case R8; gate-level runs from random and all-ones starts
+   * - R9
+     - With 9 banks the two phases hold 5 and 4 banks while the histogram takes 4 moves a cycle, and nine
+       macros cannot form mirrored pairs.
+     - minor
+     - Trial synthesis chooses between 8 and 10 banks.
+     - trial synthesis record in ``runs/``
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - k = 128, shift 4. 512 documents in bucket 6 take 384 entries; 128 of them move to bucket 11 and use the
+       reserve; the same 128 then move to bucket 16 and are lost. The final t is 16 and the query returns only a
+       trailer, instead of 128 documents at 270.
+     - serious
+     - A loss at or above the final t rebuilds the list from the accumulators (two passes: above t, then ties at
+       t while entries are free).
+     - ``test=review`` case 2-1
+   * - 2
+     - k = 10, shift 6. 400 documents in bucket 1 (t = 1), 16 refused as ties; ten listed documents move to 90,
+       still bucket 1, and are refused. Listed documents show old scores, 16 are missing, and no flag is set.
+     - serious
+     - A refused tie counts as a loss and starts the rebuild; ``overflow`` is set only if a document at or above
+       the final t still does not fit.
+     - ``test=review`` case 2-2
+   * - 3
+     - The SRAM clock pins were planned 50 ps later than the registers. With 50 ps of macro hold and 8 ps of
+       uncertainty, a late macro clock needs input data held until 108 ps instead of 58, on about 1,600 inputs.
+     - serious
+     - The macros are hung on the register tree about 50 ps earlier than the registers around them, sized at
+       the fast corner; the lead is budgeted in the address and write-data setup paths.
+     - Clock tree stage (not built yet); fast-corner hold at the macro pins in ``make signoff``
+   * - 4
+     - A core reset of 32 cycles is 29.98 ns, less than three ``apb_clk`` periods. The core leaves reset while
+       its request synchroniser still shows a request that the APB side is about to end with an error, and the
+       core performs the failed write.
+     - medium
+     - Minimum core reset of 64 cycles, derived in the specification (Clocks, modes and resets), and the core
+       ignores a request found raised when its reset ends until it has seen it fall.
+     - ``test=review`` case 2-4; ``test=resets``

@@ -1,0 +1,297 @@
+Score-at-a-time slice
+=====================
+
+``saat_slice`` is one slice of the search accelerator's query evaluator. It takes impact-ordered postings from
+the slice's decompressor, accumulates a 15-bit saturating score for each of its 16,384 documents, tracks the
+bucket of the k-th best score, keeps the documents that can still reach the top k in a candidate list, and
+sends that list to the result port when the query ends. A neighbour's result ring passes through the block on a
+clock of its own. Ports, beat formats and registers are given in ``interface.rst``.
+
+The design is implemented flat, as one level with the top module ``saat_slice``, in ASAP7 at 1.067 GHz. It
+holds about 50,000 cell instances and ten SRAM macros.
+
+Clocks, modes and resets
+------------------------
+
+=============== ========== ========= ==============================================================
+Clock           Period     Frequency Domain
+=============== ========== ========= ==============================================================
+``clk``         0.937 ns   1.067 GHz every unit except the ring and the APB interface
+``ring_clk``    0.833 ns   1.2 GHz   the two ring stages
+``apb_clk``     10 ns      100 MHz   the APB slave and its side of the register bridge
+=============== ========== ========= ==============================================================
+
+The three clocks are asynchronous to each other. There are two timing modes. In ``func`` the clocks run at
+the periods above with ``test_mode`` and ``scan_enable`` held at 0. In ``shift`` both are 1 and every clock
+runs at 10 ns.
+
+Each domain has an active-low reset port. The port is sampled by a ``reset_sync`` wrapper of two plain flops
+in its own domain, so that the domain enters and leaves reset on its own clock edges. Its clock must run
+during reset. Flops behind the synchroniser use a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one, and datapath registers have no reset. The registered reset forces ``post_ready``,
+``result_valid``, ``apb_pready`` and ``ring_out_valid`` low and holds every clock gate open, so that flops
+behind a gate are reset too. ``test_mode`` bypasses the synchronisers.
+
+Each reset acts on its own domain only:
+
+=============== ==================== ==========================================================================
+Reset           Minimum length       Effect
+=============== ==================== ==========================================================================
+``rst_n``       64 ``clk`` cycles    The open query, both candidate lists and any drain are discarded without a
+                                     trailer. Core registers and counters return to their reset values. After
+                                     the reset ends, every accumulator word is swept to tag 0 and
+                                     ``post_ready`` stays low until the sweep has finished, at most 300 cycles.
+``apb_rst_n``   4 ``apb_clk`` cycles An access in progress is abandoned without ``apb_pready``. A core register
+                                     write in flight is either done or not done. The core keeps running.
+``ring_rst_n``  4 ``ring_clk`` cycles Both ring stages empty and ``ring_out_valid`` stays low. Beats offered
+                                     before the reset ends are dropped.
+=============== ==================== ==========================================================================
+
+The core reset must be long enough for the register bridge to see it. The core enters reset at most 2
+``clk`` cycles (1.9 ns) after ``rst_n`` falls. Its reset flag then passes a two-flop synchroniser in
+``apb_clk`` and is seen within 3 ``apb_clk`` periods (30 ns). The APB side ends a pending core access at its
+next edge and drops the request (10 ns), and the request's fall passes the core's synchroniser in 3 ``clk``
+cycles (2.8 ns). The sum is 44.7 ns, so the core must stay in reset for at least 48 cycles, and 64 cycles
+(60 ns) are required. The core also ignores a request that it finds raised when its reset ends, until it has
+seen that request fall, so a core access that ended with ``apb_pslverr`` is never carried out later.
+
+The APB and ring resets need 2 cycles for their synchronisers and one more to clear their state, so 4 cycles
+of their own clock are required.
+
+Normal operation
+----------------
+
+A query is a sequence of segments in descending impact order. It starts with a header beat whose ``first``
+bit is set, which gives k, the postings budget and the bound. Each later segment starts with a header that
+gives the remaining bound, and its posting beats carry the segment's impact and up to four document IDs.
+``post_last`` marks the last beat of the query.
+
+For each valid lane the slice adds the beat's impact to the document's score, saturating at 32,767. A document
+ID maps to bank ``id mod 8`` and row ``id div 8``, and the row gives word ``row[10:3]`` and lane ``row[2:0]``
+of that bank's accumulator. Every lane that is scored counts one posting.
+
+When the query ends, its candidate list is closed and sent on the result port, highest bucket first,
+followed by a trailer. Meanwhile the next query fills the other list. Each document whose final score lies in
+a bucket at or above the query's final k-th bucket is sent at least once, and the highest score sent for a
+document is its final score. A document can appear more than once, with older scores, because the list keeps
+every admitted update.
+
+Query states
+~~~~~~~~~~~~
+
+While no query is open, a header with ``first`` set opens one. Every other beat is taken and dropped, and
+counted in ``DROP_BEATS``. A first header that also carries ``post_last`` opens and ends an empty query.
+
+An open query ends in one of three ways:
+
+* End of stream: the beat with ``post_last`` has been scored.
+* Budget: the number of postings scored reaches the budget. Lanes are counted in order 0 to 3, and the lanes
+  after the one that reaches the budget are dropped.
+* Bound: a termination check at a segment header finds that no document can still reach the k-th bucket.
+
+After a budget or bound end, beats are taken and dropped until ``post_last``. The end reason is the condition
+that comes first in stream order. A bound check belongs to the position of its header, so a check that is
+decided after a later budget end or after ``post_last`` still gives reason 2 if it ends the query.
+
+After the last beat of a query has been taken, ``post_ready`` stays low until every update of that query has
+retired, its list has been closed (and rebuilt if needed, see below), and the other list has finished draining,
+including its trailer. The next query's first header is taken after that.
+
+Accumulators
+------------
+
+Each of the eight banks holds 2,048 documents in one 256x128 single-port SRAM. A word holds eight 15-bit scores
+in bits 119 to 0 (lane i in bits 15i+14 to 15i) and the query tag in bits 127 to 120. Each query gets a tag from
+1 to 255. A word whose tag differs from the query's reads as eight zero scores, and its write-back stores the
+query's tag and clears the other seven lanes. Tag 0 marks a cleared word and is never given to a query.
+
+After every core reset, and before tag 1 is given out again after tag 255, the slice sweeps every accumulator
+word to tag 0. The sweep writes one word per cycle in every bank and takes 256 cycles. It also clears the
+random contents of the macros at power-up.
+
+Each bank reads a word in one cycle and writes it back three cycles later. Its next read comes two cycles after
+the first, before that write lands, so the bank keeps the last result word in its write register and forwards
+it in place of the read word when the previous update went to the same word. The forward is qualified by a
+valid bit that is reset, cleared in every idle slot and cleared by the sweep, so that a write register left
+from before a reset or a sweep is never forwarded. Reads of the two bank groups alternate: even banks read on
+even cycles and odd banks on odd cycles, so four banks produce an update in every cycle.
+
+Back-to-back updates to one word never stall. The forward select, the tag check and the lane select are made in
+the cycle after the read, from the write register, which only loads in an update slot or a sweep and therefore
+still holds the same word. The old score and the base word are registered there, so the loop that must close in
+one cycle is the saturating add and the merge into the write register. The SRAM output is registered in the same
+step, so the macro's 218 ps clock-to-output is not in the add's cycle.
+
+Buckets and the k-th bucket
+---------------------------
+
+A score's bucket is ``min(63, score >> shift)``, with ``shift`` from the ``SHIFT`` register, taken at query
+start. The histogram counts documents with a non-zero score. For each bucket b it keeps ``count[b]``, the number
+of documents whose bucket is at or above b. An update that moves a document from bucket o to bucket n adds one
+to every count in (o, n]. A document's first score (old score 0) adds one to every count in [0, n]. Four updates
+are applied in every cycle.
+
+The k-th bucket t is the highest bucket whose count reaches k, or 0 while fewer than k documents have a score.
+It is recomputed from the counts in every cycle, one cycle behind them, and it never falls during a query. A
+bucket b is occupied when ``count[b]`` is greater than ``count[b+1]`` (``count[64]`` is 0).
+
+Termination check
+~~~~~~~~~~~~~~~~~
+
+Each segment header starts a check with its bound B. The check waits until every posting taken before the header
+has reached the counts and t has been recomputed from them. It then takes n, the highest occupied bucket below t.
+The highest score that any document outside buckets t and above can reach is
+``(n + 1) * 2^shift - 1 + B``, or B if no bucket below t is occupied (unseen documents have score 0). The query
+ends with reason bound if t is at least 1 and that score is below ``t * 2^shift``.
+
+The check does not stop the input. Postings taken while it is pending are still scored, and the trailer's
+postings count says how many were scored. The value of t at the decision is latched as the query's final t.
+For an end of stream or budget end, t is latched once every posting of the query has reached the counts.
+Admission compares with the latched value from then on, and the later scores can only move documents up, so
+every document at or above the final t is still sent.
+
+Candidate list
+--------------
+
+A candidate entry is 32 bits: the document ID in bits 13 to 0, the score in bits 28 to 14 and a valid bit in
+bit 31. Two 64x256 SRAMs each hold 512 entries, eight to a word, for one query while the other list drains.
+
+An update is a candidate when its new score is not zero and its new bucket is at or above t. A candidate whose
+bucket is above t is admitted while the list has a free entry. Because many documents of a large segment can tie
+at bucket t, a candidate at exactly bucket t is admitted only while more than 128 entries are free, and those
+128 are kept for candidates above t. A candidate that is not admitted is lost, and the writer keeps the
+highest bucket that lost one.
+
+While a list fills, the writer keeps for each bucket the number of its entries and the first word that holds
+one. When the query ends, these, the final t, the shift, the tag, the end reason and the postings count are
+frozen into a drain context kept with that list, because the next query replaces the live values at once.
+
+Rebuild
+~~~~~~~
+
+A lost candidate whose bucket is at or above the final t can leave a document out, or leave only an older score
+of it in the list. When the highest lost bucket is at or above the final t, the slice rebuilds the list from
+the accumulators before it closes it. The list is emptied and every document of the slice is read twice through
+the banks, four a cycle (4,096 beats a pass), as postings of impact 0, which change no score and no count. The
+first pass admits every document whose bucket is above the final t, which fits because fewer than k such
+documents existed at the decision and only the postings then in flight can add more. The second pass admits the documents at exactly the final t while entries are free. The
+trailer then sets ``rebuilt``, and sets ``overflow`` with ``lost`` equal to the final t only if a document of the
+second pass did not fit. A rebuild takes about 8,200 cycles, during which ``post_ready`` is low, and it is
+counted in ``REBUILDS``. After a rebuild every document appears once, with its final score.
+
+Drain
+~~~~~
+
+The drain reads the closed list bucket by bucket, from 63 down to the final t. For each bucket that has entries
+it reads from that bucket's first word, sends the entries of that bucket in list order, and stops when the
+bucket's count has been sent. Entries below the final t are never sent. The trailer follows the last candidate.
+
+With ``result_ready`` held high the drain takes at most ``5 + sum(1 + R(b) + C(b))`` cycles over the buckets b
+that have entries, where R(b), at most 64, is the number of words read for bucket b and C(b) its entries, at most
+512 in all. With all 64 buckets full this is 3 + 64 x 65 + 512 + 2 = 4,677 cycles, and the close adds about 10, so
+the drain ends within 5,000 cycles of the query's end. In normal traffic the candidates sit in a few buckets near the top and the drain takes little more than one
+cycle per candidate.
+
+Pipeline
+--------
+
+The table counts cycles from the one in which a posting beat is taken.
+
+===== ==================================================================
+Cycle Stage
+===== ==================================================================
+0     beat in the input register, lanes decoded, budget applied
+1     room check and write to the bank queues
+2     SRAM read (3 when the queue head waits for the bank's read phase)
+3     read word registered, forward select and tag check
+4     saturating add into the write register
+5     write back; buckets and update record registered
+6     record at the south band: threshold compare and admission
+7     histogram counts updated; candidate packed into the list word
+8     k-th bucket recomputed from the counts
+===== ==================================================================
+
+A marker takes no read slot. It passes the bank between two slots, so the termination check sees the counts two
+cycles after the last marker record arrives.
+
+A posting reaches the threshold check within 10 cycles of being taken when it meets no other posting in its
+bank queue. It takes 6 or 7 cycles, which leaves three for pipeline registers on long wires. The testbench asserts this bound on
+the stage valid bits.
+
+A beat is taken only when every bank queue it needs has room for its lanes. Each queue takes up to four entries
+a cycle. A header beat places a marker in every queue, so that the termination check and the query's end wait
+exactly for the postings that came before them.
+
+Throughput
+----------
+
+The slice scores four postings a cycle over a uniform spread, defined here as full beats in which each group of
+eight consecutive postings covers every bank once. Each bank then gets one update every two cycles, which is its
+read-modify-write rate. The workload run of the testbench prints three figures:
+
+=================================== ============================================================================
+Figure                              Definition
+=================================== ============================================================================
+``postings_per_kcycle``             1,000 times the postings taken over the cycles in which a posting beat was
+                                    offered, from the 64th posting beat to the last of one query of 16,384
+                                    postings with a balanced spread. The goal is at least 4,000.
+``postings_per_kcycle_random``      the same for independent uniform IDs, where queueing keeps the rate below
+                                    4,000 because each bank's capacity equals its load
+``postings_per_kcycle_queries``     over back-to-back queries of 4,096 postings with k of 128, counting every
+                                    cycle from the first beat to the last, with query switches and drain waits
+=================================== ============================================================================
+
+Registers and crossings
+-----------------------
+
+The APB slave decodes a 4 KB space. ``ID`` and ``BRIDGE`` live in ``apb_clk``. Every other register lives in
+``clk`` and is reached through a four-phase request and acknowledge pair of ``sync_cell`` synchronisers, with
+``apb_pready`` low until the acknowledge returns. The request's address, data and direction are held in flops
+without reset, so an APB reset during an access leaves a write done or not done, never done with other data.
+The core's reset flag reaches the APB side through a ``sync_cell``. While the flag is set, a core access ends
+at once with ``apb_pslverr`` high and read data 0, and an access that is waiting for its acknowledge ends the
+same way. The ring stages have no path to the other domains.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, long side east-west, sized for 52% utilization. Utilization is the area of
+standard cells (scan flops and taps included) and macros over the core area, measured after placement and
+before the clock tree. With 14,348 um\ :sup:`2` of macros and about 6,500 um\ :sup:`2` of cells the core is
+about 245 by 163 um. The figure from the first synthesis with scan flops sets the outline, which is fixed at RTL
+freeze.
+
+The design runs from north to south:
+
+* The north band, about 15 um deep, holds the input register, the crossbar and the bank queues, with the
+  posting pins and ``clk`` in the middle of the north edge.
+* The middle band holds the eight accumulator macros (16.72 by 84 um) in four mirrored pairs. Each pair faces a
+  channel about 15 um wide with its pin edges, and the channel holds both banks' read-modify-write pipelines.
+* The south band holds the two candidate macros (33.25 by 46.8 um) facing each other across the candidate
+  writer and the drain, with the histogram and threshold unit beside them. The result pins are in the middle of
+  the south edge and the APB block and pins at its west end.
+
+The ring enters on the west edge and leaves on the east edge at the middle band's height. Stage one sits just
+inside the west edge and stage two just inside the east edge, and the 265 wires between them run on M6 over
+the macros, which block only M1 to M4. Crossbar and update wires cross the ring on M5 and M7.
+
+Signals use M1 to M7. Power uses the M1 and M2 rails and straps on M8 and M9 only, joined to the rails and to
+the macros' M4 pins by via stacks.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+``clk`` enters in the middle of the north edge. The SRAM clock pins are disconnected before the tree is built
+and then hung on the register tree at a tap about 50 ps earlier than the registers around them. The macros
+need 50 ps of hold on about 1,600 inputs, most of them driven straight from registers. A macro clocked early
+gains that margin, whereas one clocked late would need the input data held 50 ps longer. The lead is sized at
+the fast corner, and it costs the address and write-data setup paths, which are short, and gives the read path
+the same amount.
+
+Scan
+----
+
+Every flop is a scan flop. Chains 0 to 11 are core chains within 5% of each other in length, chain 12 holds the
+ring's flops and chain 13 the APB domain's. No chain ends on a synchroniser's first stage. In ``shift`` mode
+``scan_enable`` opens every clock gate. The scan ports stand in the RTL with the outputs tied low, and the flow
+stitches the chains.

@@ -1,0 +1,3 @@
+# DEF export for the layout picture
+read_db $::env(CHECK_ODB)
+write_def $::env(IMAGE_DEF)

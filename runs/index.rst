@@ -1,0 +1,50 @@
+Runs
+====
+
+One row for each run that decided something. Timing is setup at the SS corner with 5% OCV, 28 ps of setup
+uncertainty and scan flops, with ideal clocks before the clock tree. Hold, overflow and DRC are given from the
+stages that measure them; a dash means that the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+     - Record
+   * - r01
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 59,250
+     - 7,674
+     - `r01-trial-synthesis.rst`
+   * - r02
+     - placement
+     - -30.5
+     - -83.6
+     - --
+     - --
+     - --
+     - 63,265
+     - 9,607
+     - `r02-first-placement.rst`
+   * - r03
+     - placement
+     - +28.6
+     - 0.0
+     - --
+     - --
+     - --
+     - 63,337
+     - 9,504
+     - `r03-placement.rst`
