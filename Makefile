@@ -27,6 +27,7 @@ export TOP_NAME = $(TOP)
 export FUNC_SDC
 
 .PHONY: all platform synth floorplan pdn place check ci clean-run FORCE
+.PHONY: cts global_route route final signoff own_checks
 all: place
 
 # Platform set-up
@@ -82,6 +83,75 @@ $(RUN_DIR)/place.sha: FORCE
 $(RUN_DIR)/4_place.odb: $(RUN_DIR)/place.sha $(RUN_DIR)/3_pdn.odb
 	$(OPENROAD) -log $(LOG_DIR)/4_place.log flow/place.tcl
 
+# Clock tree
+# CTS_INPUT is the placed database, or the scan-stitched one once that stage exists.
+CTS_INPUT ?= 4_place.odb
+TIMED := /usr/bin/time -f "%e s elapsed, %M KB peak"
+export CTS_INPUT
+cts: $(RUN_DIR)/6_cts.odb
+
+$(RUN_DIR)/cts.sha: FORCE
+	@$(STAMP) $@ "$(CTS_INPUT)" flow/common.tcl flow/multi_corner.tcl flow/cts.tcl flow/layer_rc.tcl $(FUNC_SDC)
+
+$(RUN_DIR)/6_cts.odb: $(RUN_DIR)/cts.sha $(RUN_DIR)/$(CTS_INPUT)
+	$(TIMED) -o $(LOG_DIR)/6_cts.time $(OPENROAD) -log $(LOG_DIR)/6_cts.log flow/cts.tcl
+
+# Global route, with repair and fill
+global_route: $(RUN_DIR)/7_global_route.odb
+
+$(RUN_DIR)/global_route.sha: FORCE
+	@$(STAMP) $@ "" flow/common.tcl flow/multi_corner.tcl flow/global_route.tcl flow/layer_rc.tcl $(FUNC_SDC)
+
+$(RUN_DIR)/7_global_route.odb: $(RUN_DIR)/global_route.sha $(RUN_DIR)/6_cts.odb
+	$(TIMED) -o $(LOG_DIR)/7_global_route.time $(OPENROAD) -log $(LOG_DIR)/7_global_route.log flow/global_route.tcl
+
+# Detailed route
+ROUTE_THREADS ?= 8
+route: $(RUN_DIR)/8_route.odb
+
+$(RUN_DIR)/route.sha: FORCE
+	@$(STAMP) $@ "$(ROUTE_THREADS)" flow/common.tcl flow/multi_corner.tcl flow/route.tcl flow/layer_rc.tcl $(FUNC_SDC)
+
+$(RUN_DIR)/8_route.odb: $(RUN_DIR)/route.sha $(RUN_DIR)/7_global_route.odb
+	THREADS=$(ROUTE_THREADS) $(TIMED) -o $(LOG_DIR)/8_route.time \
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(LOG_DIR)/8_route.log flow/route.tcl
+
+# Final views: database, DEF, netlist, SPEF and GDS
+# FINAL_INPUT is the routed database, or an ECO's output.
+FINAL_INPUT ?= 8_route.odb
+export FINAL_INPUT
+FINAL_VIEWS := $(RUN_DIR)/9_final.odb $(RUN_DIR)/9_final.def $(RUN_DIR)/9_final.v
+final: $(RUN_DIR)/9_final.gds
+
+$(RUN_DIR)/final.sha: FORCE
+	@$(STAMP) $@ "$(FINAL_INPUT)" flow/common.tcl flow/multi_corner.tcl flow/finish.tcl flow/layer_rc.tcl $(FUNC_SDC)
+
+$(RUN_DIR)/9_final.odb: $(RUN_DIR)/final.sha $(RUN_DIR)/$(FINAL_INPUT)
+	$(TIMED) -o $(LOG_DIR)/9_final.time $(OPENROAD) -log $(LOG_DIR)/9_final.log flow/finish.tcl
+
+# Stream with the platform's layer map, cells kept as instances
+# The fakeram macros have no layout in the kit and stay black boxes.
+PLATFORM_LEFS = $(shell echo 'source $(PLATFORM_DIR)/platform.tcl; puts $$::platform_lef' | tclsh)
+GDS_CELLS = $(foreach vt,$(shell echo 'source $(PLATFORM_DIR)/platform.tcl; puts $$::platform_vt_list' | tclsh),\
+  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+$(RUN_DIR)/9_final.gds: $(RUN_DIR)/9_final.odb flow/stream_gds.py
+	$(TIMED) -o $(LOG_DIR)/9_stream.time klayout -zz -r flow/stream_gds.py \
+	  -rd def_file=$(RUN_DIR)/9_final.def -rd lefs="$(PLATFORM_LEFS)" -rd gds_in="$(GDS_CELLS)" \
+	  -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd top=$(TOP) -rd allow_empty='fakeram.*' \
+	  -rd out=$@ 2>&1 | tee $(LOG_DIR)/9_stream.log
+
+# Sign-off
+# OWN_CHECKS lists the project's own make targets that run after the build,
+# each on the final views.
+OWN_CHECKS ?=
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT := $(BUILD)/signoff/saat_slice
+signoff: $(RUN_DIR)/9_final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
+
 # Placed design check
 check: $(RUN_DIR)/4_place.odb
 	CHECK_ODB=$< $(OPENROAD) -log $(LOG_DIR)/check_placed.log scripts/check_placed.tcl
@@ -100,10 +170,7 @@ image: $(RUN_DIR)/4_place.odb
 # Continuous integration: sources, flow through placement, early sign-off, placed check
 SIGNOFF_CONFIG := signoff/saat_slice.toml
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
-	$(MAKE) place
-	signoff run $(SIGNOFF_CONFIG) --early $(RUN_DIR)/4_place.odb
-	$(MAKE) check
+	bash .ci/run
 
 clean-run:
 	rm -rf $(RUN_DIR)

@@ -69,9 +69,11 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=review",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
+      "+test=resets +seed=3",
       "+test=apb",
       "+test=endings",
       "+test=ring +seed=1"

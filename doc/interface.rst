@@ -215,6 +215,8 @@ A beat whose lanes need a full bank queue       The beat waits with ``post_ready
 Budget reached inside a beat                    Lanes are counted in order 0 to 3; lanes after the one that
                                                 reaches the budget are dropped and not counted.
 Budget reached by the beat with ``post_last``    The end reason is 1 (budget).
+Segment header with ``post_last``               Its termination check runs before the query ends, so the
+                                                reason is 2 if the check ends the query, and 0 otherwise.
 Budget, ``post_last`` and a bound end together  The end reason is the condition first in stream order; a
                                                 bound check belongs to the position of its header, so a
                                                 bound end decided after ``post_last`` still reports 2.

@@ -6,8 +6,8 @@ design = "design.json"
 
 [files]
 synth = "build/saat_slice/1_synth.v"
-odb = "build/saat_slice/6_final.odb"
-gds = "build/saat_slice/6_final.gds"
+odb = "build/saat_slice/9_final.odb"
+gds = "build/saat_slice/9_final.gds"
 
 # Functional mode, test controls held low
 [[mode]]

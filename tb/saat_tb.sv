@@ -1610,8 +1610,8 @@ module saat_tb;
     repeat (20) @(posedge ring_clk);
     ring_rate = 50;
 
-    // R7 and case 4: core reset of 64 cycles started in each phase of a core write
-    note("R7: core reset of 64 cycles started at each point of a SHIFT write (request, acknowledge, release)");
+    // R7 and case 2-4: core reset of 64 cycles started in each phase of a core write
+    note("R7 and case 2-4: core reset of 64 cycles started at each point of a SHIFT write (request, acknowledge, release)");
     for (int offset = 0; offset < 60; offset += 2) core_reset_during_write(offset, 64, 4'(offset % 15 + 1));
 
     // R8: reset after the first posting of tag 1, then the same posting again
@@ -1634,8 +1634,8 @@ module saat_tb;
       if (q.tag != 1) fail($sformatf("R8: rerun query has tag %0d", q.tag));
     end
 
-    // Case 1: the reserve fills, the last raise is lost, the rebuild restores it
-    note("case 1: k 128, shift 4, 512 documents at 100, 128 of them raised to 190 and 270");
+    // Case 2-1: the reserve fills, the last raise is lost, the rebuild restores it
+    note("case 2-1: k 128, shift 4, 512 documents at 100, 128 of them raised to 190 and 270");
     set_shift(4);
     ids.delete();
     for (int i = 0; i < 512; i++) ids.push_back(1000 + i * 29);
@@ -1653,11 +1653,11 @@ module saat_tb;
     wait_quiet();
     q = queries[queries.size() - 2];
     if (!q.rebuilt || q.overflow || q.count != 128 || q.final_t != 16)
-      fail($sformatf("case 1: rebuilt %0d overflow %0d count %0d final_t %0d, expected 1, 0, 128, 16",
+      fail($sformatf("case 2-1: rebuilt %0d overflow %0d count %0d final_t %0d, expected 1, 0, 128, 16",
                      q.rebuilt, q.overflow, q.count, q.final_t));
 
-    // Case 2: ties refused at bucket t, later raises refused as ties
-    note("case 2: k 10, shift 6, 400 documents at 70, ten raised to 90");
+    // Case 2-2: ties refused at bucket t, later raises refused as ties
+    note("case 2-2: k 10, shift 6, 400 documents at 70, ten raised to 90");
     set_shift(6);
     ids.delete();
     for (int i = 0; i < 400; i++) ids.push_back(5 + i * 37);
@@ -1673,7 +1673,7 @@ module saat_tb;
     wait_quiet();
     q = queries[queries.size() - 2];
     if (!q.rebuilt || q.overflow || q.count != 400 || q.final_t != 1)
-      fail($sformatf("case 2: rebuilt %0d overflow %0d count %0d final_t %0d, expected 1, 0, 400, 1",
+      fail($sformatf("case 2-2: rebuilt %0d overflow %0d count %0d final_t %0d, expected 1, 0, 400, 1",
                      q.rebuilt, q.overflow, q.count, q.final_t));
     check_counters("review");
   endtask

@@ -1,0 +1,61 @@
+# Global route
+
+source [file join [file dirname [info script]] multi_corner.tcl]
+load_corners
+read_db $::run_dir/6_cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_routing_and_rc
+apply_dont_use
+release_scan_enable
+
+# Reserve routing capacity by layer
+# M2 carries most pin-access stubs and vias down to the M1 pins, so half of it
+# is held back. M3 takes the short vertical hops out of the rows. M4 to M7 carry
+# long wires with few vias and lose capacity only to the M2-M9 via stacks of
+# the straps, which the router already sees as obstructions.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.15
+
+# Route and fail on overflow
+proc route_or_fail {args} {
+  if {[catch {global_route {*}$args} message]} {
+    fail "global route: $message"
+  }
+}
+pin_access
+route_or_fail -congestion_iterations 100 -congestion_report_file $::report_dir/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage grt_initial [list macro_lead_ff_ps [report_macro_lead grt_initial]]
+
+# Repair on global-route parasitics
+# The hold margin is 5 ps here, the remaining difference being route detours
+# and coupling, which sign-off's extraction decides.
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+route_or_fail -end_incremental -congestion_report_file $::report_dir/grt_congestion_repair.rpt
+
+# Fill every row before detailed routing
+# The decap cells carry M1 obstructions, so the router must see them.
+set fillers {}
+foreach pattern {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  lappend fillers ${pattern}_ASAP7_75t_$::platform_primary_vt
+}
+filler_placement $fillers
+check_placement -verbose
+connect_supplies
+
+# Report against the functional mode
+hold_scan_enable
+estimate_parasitics -global_routing
+check_constrained grt
+report_stage grt [list macro_lead_ff_ps [report_macro_lead grt]]
+
+write_db $::run_dir/7_global_route.odb

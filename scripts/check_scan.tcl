@@ -1,0 +1,356 @@
+# Scan chain check
+# Usage: CHECK_ODB=build/saat_slice/5_scan.odb openroad -exit -no_splash scripts/check_scan.tcl
+# SYNC_FLOPS names the synchroniser list (default: reports/sync_flops.txt of RUN_DIR).
+
+set odb_file $::env(CHECK_ODB)
+set platform_file [file join $::env(PLATFORM_DIR) platform.tcl]
+if {[info exists ::env(SYNC_FLOPS)]} {
+  set sync_file $::env(SYNC_FLOPS)
+} else {
+  set sync_file [file join $::env(RUN_DIR) reports sync_flops.txt]
+}
+set chain_domains {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 clk 9 clk 10 clk 11 clk 12 ring_clk 13 apb_clk}
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11}
+set balance_limit 1.05
+set failures 0
+
+proc check {name ok detail} {
+  if {$ok} {
+    puts "PASS  $name: $detail"
+  } else {
+    puts "FAIL  $name: $detail"
+    incr ::failures
+  }
+}
+
+proc finish {} {
+  if {$::failures} {
+    puts "CHECK_SCAN: FAIL ($::failures checks failed)"
+    exit 1
+  }
+  puts "CHECK_SCAN: PASS"
+  exit 0
+}
+
+foreach file [list $odb_file $platform_file $sync_file] {
+  if {![file exists $file]} {
+    check inputs 0 "missing $file"
+    finish
+  }
+}
+
+# Read the database and the Liberty views
+source $platform_file
+puts "check_scan: reading $odb_file"
+read_db $odb_file
+suppress_message STA 1212
+foreach lib $::platform_lib(SS) {
+  read_liberty $lib
+}
+set block [ord::get_db_block]
+
+# Classify buffers and inverters from Liberty
+set ::repeaters {}
+foreach cell [get_lib_cells *] {
+  if {[$cell is_buffer]} {
+    dict set ::repeaters [get_name $cell] buffer
+  } elseif {[$cell is_inverter]} {
+    dict set ::repeaters [get_name $cell] inverter
+  }
+}
+
+proc repeater_kind {inst} {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $::repeaters $master]} {
+    return [dict get $::repeaters $master]
+  }
+  return ""
+}
+
+proc input_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Follow a pin's net back through buffers and inverters
+# Returns the driving port or pin and the inversion count.
+proc source_of {term} {
+  set inversions 0
+  for {set depth 0} {$depth < 1000} {incr depth} {
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+      return [list NULL $inversions]
+    }
+    set driver NULL
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list $bterm $inversions]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [list NULL $inversions]
+    }
+    set kind [repeater_kind [$driver getInst]]
+    if {$kind eq ""} {
+      return [list $driver $inversions]
+    }
+    if {$kind eq "inverter"} {
+      incr inversions
+    }
+    set term [input_pin [$driver getInst]]
+  }
+  return [list NULL $inversions]
+}
+
+# Trace a clock pin to its port through buffers, inverters and clock gates
+proc clock_of {iterm} {
+  set inversions 0
+  while {1} {
+    lassign [source_of $iterm] driver passed
+    incr inversions $passed
+    if {$driver eq "NULL"} {
+      return [list none $inversions]
+    }
+    if {[string match *dbBTerm* $driver]} {
+      return [list [$driver getName] $inversions]
+    }
+    set inst [$driver getInst]
+    if {![string match ICG* [[$inst getMaster] getName]] || [[$driver getMTerm] getName] ne "GCLK"} {
+      return [list "[$inst getName]/[[$driver getMTerm] getName]" $inversions]
+    }
+    set iterm [$inst findITerm CLK]
+  }
+}
+
+# Collect the loads behind a net through buffers and inverters
+# Returns pairs of load (pin or output port) and inversion count.
+proc loads_of {net {inversions 0} {depth 0}} {
+  set loads {}
+  if {$depth > 1000} {
+    return $loads
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend loads [list $bterm $inversions]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set kind [repeater_kind $inst]
+    if {$kind eq ""} {
+      lappend loads [list $iterm $inversions]
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend loads {*}[loads_of [$output getNet] [expr {$inversions + ($kind eq "inverter")}] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $loads
+}
+
+# Find every flop and its clock domain
+set flops {}
+set domain_of {}
+set plain {}
+set falling {}
+set unknown {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+  if {![string match SDFH* [$master getName]]} {
+    lappend plain [$inst getName]
+    continue
+  }
+  lappend flops $inst
+  lassign [clock_of [$inst findITerm CLK]] port inversions
+  dict set domain_of $inst $port
+  if {$port ni {clk ring_clk apb_clk}} {
+    lappend unknown "[$inst getName] from $port"
+  }
+  if {$inversions % 2} {
+    lappend falling [$inst getName]
+  }
+}
+puts "check_scan: [llength $flops] scan flops"
+check scan_flops [expr {[llength $plain] == 0}] \
+  "[llength $plain] sequential cells without scan[expr {[llength $plain] ? ", first [lindex $plain 0]" : ""}]"
+check clock_sources [expr {[llength $unknown] == 0}] \
+  "[llength $unknown] flops clocked from no clock port[expr {[llength $unknown] ? ", first [lindex $unknown 0]" : ""}]"
+check clock_edges [expr {[llength $falling] == 0}] \
+  "[llength $falling] flops on a falling edge[expr {[llength $falling] ? ", first [lindex $falling 0]" : ""}]"
+
+# Check the scan enable of every flop and clock gate
+set off_enable {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![string match SDFH* $name] && ![string match ICG* $name]} continue
+  lassign [source_of [$inst findITerm SE]] driver inversions
+  if {![string match *dbBTerm* $driver] || [$driver getName] ne "scan_enable" || $inversions % 2} {
+    lappend off_enable [$inst getName]
+  }
+}
+check scan_enable [expr {[llength $off_enable] == 0}] \
+  "[llength $off_enable] flops or clock gates with SE not on scan_enable[expr {[llength $off_enable] ? ", first [lindex $off_enable 0]" : ""}]"
+
+# Trace each chain from scan_in to scan_out
+set chain_of {}
+set chains {}
+set broken {}
+set twice {}
+dict for {chain domain} $chain_domains {
+  set in_port [$block findBTerm scan_in\[$chain\]]
+  set out_port [$block findBTerm scan_out\[$chain\]]
+  if {$in_port eq "NULL" || $out_port eq "NULL"} {
+    lappend broken "chain $chain has no scan_in or scan_out port"
+    continue
+  }
+  set members {}
+  set inversions 0
+  set net [$in_port getNet]
+  set ended 0
+  while {$net ne "NULL"} {
+    set next {}
+    set ends {}
+    foreach load [loads_of $net] {
+      lassign $load term passed
+      if {[string match *dbBTerm* $term]} {
+        if {[string match scan_out* [$term getName]]} {
+          lappend ends [list $term $passed]
+        }
+      } elseif {[[$term getMTerm] getName] eq "SI" && [string match SDFH* [[[$term getInst] getMaster] getName]]} {
+        lappend next [list [$term getInst] $passed]
+      }
+    }
+    if {[llength $next] + [llength $ends] != 1} {
+      set from [expr {[llength $members] ? [[lindex $members end] getName] : "scan_in\[$chain\]"}]
+      lappend broken "chain $chain after $from reaches [llength $next] scan inputs and [llength $ends] scan outputs"
+      break
+    }
+    if {[llength $ends]} {
+      lassign [lindex $ends 0] term passed
+      if {[$term getName] ne "scan_out\[$chain\]"} {
+        lappend broken "chain $chain ends on [$term getName]"
+        break
+      }
+      incr inversions $passed
+      set ended 1
+      break
+    }
+    lassign [lindex $next 0] inst passed
+    if {[dict exists $chain_of $inst]} {
+      lappend twice "[$inst getName] in chains [dict get $chain_of $inst] and $chain"
+      break
+    }
+    dict set chain_of $inst $chain
+    lappend members $inst
+    incr inversions [expr {$passed + 1}]
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {!$ended && [llength $broken] == 0} {
+    lappend broken "chain $chain stops after [llength $members] flops"
+  }
+  dict set chains $chain [list $members $inversions $ended]
+  set first [expr {[llength $members] ? [[lindex $members 0] getName] : "-"}]
+  set last [expr {[llength $members] ? [[lindex $members end] getName] : "-"}]
+  puts [format "check_scan: chain %-2d %-8s %5d flops, %5d inversions, %s, first %s, last %s" $chain $domain \
+    [llength $members] $inversions [expr {$ended ? "complete" : "BROKEN"}] $first $last]
+}
+check chains_complete [expr {[llength $broken] == 0}] \
+  "[dict size $chain_domains] chains traced[expr {[llength $broken] ? ", [llength $broken] broken, first: [lindex $broken 0]" : ""}]"
+check one_chain_each [expr {[llength $twice] == 0}] \
+  "[llength $twice] flops reached twice[expr {[llength $twice] ? ", first: [lindex $twice 0]" : ""}]"
+set unchained {}
+foreach inst $flops {
+  if {![dict exists $chain_of $inst]} {
+    lappend unchained [$inst getName]
+  }
+}
+check every_flop_chained [expr {[llength $unchained] == 0}] \
+  "[dict size $chain_of] of [llength $flops] flops on a chain[expr {[llength $unchained] ? ", first missing [lindex $unchained 0]" : ""}]"
+
+# Check domains: one a chain, the ring and APB domains whole
+set mixed {}
+dict for {chain domain} $chain_domains {
+  if {![dict exists $chains $chain]} continue
+  set found {}
+  foreach inst [lindex [dict get $chains $chain] 0] {
+    dict incr found [dict get $domain_of $inst]
+  }
+  if {[dict size $found] > 1 || ([dict size $found] == 1 && ![dict exists $found $domain])} {
+    lappend mixed "chain $chain holds $found, planned $domain"
+  }
+}
+check chain_domains [expr {[llength $mixed] == 0}] \
+  "every chain in its planned domain[expr {[llength $mixed] ? ", [llength $mixed] not, first: [lindex $mixed 0]" : ""}]"
+foreach {chain domain} {12 ring_clk 13 apb_clk} {
+  set outside {}
+  set total 0
+  foreach inst $flops {
+    if {[dict get $domain_of $inst] ne $domain} continue
+    incr total
+    if {![dict exists $chain_of $inst] || [dict get $chain_of $inst] != $chain} {
+      lappend outside [$inst getName]
+    }
+  }
+  set length [expr {[dict exists $chains $chain] ? [llength [lindex [dict get $chains $chain] 0]] : 0}]
+  check "chain_${chain}_whole" [expr {[llength $outside] == 0 && $length == $total}] \
+    "$length flops on chain $chain, $total in the $domain domain[expr {[llength $outside] ? ", first outside [lindex $outside 0]" : ""}]"
+}
+
+# Check core chain balance
+set lengths {}
+foreach chain $core_chains {
+  lappend lengths [expr {[dict exists $chains $chain] ? [llength [lindex [dict get $chains $chain] 0]] : 0}]
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+check core_balance [expr {$shortest > 0 && $longest <= $balance_limit * $shortest}] \
+  "core chains from $shortest to $longest flops, limit [expr {round(($balance_limit - 1) * 100)}]%"
+
+# Find synchroniser first stages
+# A listed flop whose D comes from another listed flop is a later stage.
+set sync_insts {}
+set missing {}
+set in [open $sync_file r]
+foreach line [split [read $in] "\n"] {
+  set name [string trim $line]
+  if {$name eq ""} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend missing $name
+  } else {
+    lappend sync_insts $inst
+  }
+}
+close $in
+set first_stages {}
+foreach inst $sync_insts {
+  lassign [source_of [$inst findITerm D]] driver inversions
+  if {[string match *dbITerm* $driver] && [$driver getInst] in $sync_insts} continue
+  lappend first_stages $inst
+}
+check sync_list [expr {[llength $missing] == 0 && [llength $first_stages] > 0}] \
+  "[llength $sync_insts] synchroniser flops, [llength $first_stages] first stages[expr {[llength $missing] ? ", [llength $missing] not found, first [lindex $missing 0]" : ""}]"
+set ends_on_sync {}
+dict for {chain traced} $chains {
+  set last [lindex $traced 0 end]
+  if {$last ne "" && $last in $first_stages} {
+    lappend ends_on_sync "chain $chain ends on [$last getName]"
+  }
+}
+check chain_ends [expr {[llength $ends_on_sync] == 0}] \
+  "[llength $ends_on_sync] chains end on a synchroniser first stage[expr {[llength $ends_on_sync] ? ", first: [lindex $ends_on_sync 0]" : ""}]"
+
+finish
