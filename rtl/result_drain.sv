@@ -413,7 +413,9 @@ module result_drain
     end
   end
 
-  assign result_valid = out_valid;
+  // Drop the valid in the first cycle of a reset
+  // The port register clears only at the next edge, and no beat may be offered while the core is in reset.
+  assign result_valid = out_valid && !rst;
   assign result_last = out_beat[64];
   assign result_data = out_beat[63:0];
 
