@@ -47,9 +47,12 @@ set_io_pin_constraint -pin_names [ports_matching {post_* rst_n}] \
   -region top:[expr {$middle - 30}]-[expr {$middle + 30}]
 
 # Ring in on the west edge and ring out on the east edge, at the middle band
-set_io_pin_constraint -pin_names [ports_matching {ring_in_* ring_clk ring_rst_n}] \
+# The ring's reset enters on the east edge. Its synchroniser then sits beside the east stage, whose
+# ring_out_valid is masked by the reset within the 333 ps output budget; the west stage takes the
+# reset over the ring's width with a whole cycle to spare.
+set_io_pin_constraint -pin_names [ports_matching {ring_in_* ring_clk}] \
   -region left:$band_bottom-$band_top
-set_io_pin_constraint -pin_names [ports_matching {ring_out_*}] \
+set_io_pin_constraint -pin_names [ports_matching {ring_out_* ring_rst_n}] \
   -region right:$band_bottom-$band_top
 
 # Results in the middle of the south edge

@@ -5,7 +5,6 @@ load_libraries
 read_db $::run_dir/4_place.odb
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set core_chains 12
 set domains {clk {0 1 2 3 4 5 6 7 8 9 10 11} ring_clk 12 apb_clk 13}
 
@@ -392,6 +391,10 @@ detailed_placement
 check_placement -verbose
 connect_supplies
 hold_scan_enable
+
+# Report setup in the functional mode
+estimate_parasitics -placement
+puts [format "scan stitch: setup WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 
 # Count inversions along each chain
 # Each flop passes its scan input to QN inverted, and any inverter on the

@@ -144,7 +144,7 @@ proc pin_side {bterm} {
 set sides {
   post_* north clk north rst_n north
   result_* south apb_* south test_mode south scan_* south
-  ring_in_* west ring_clk west ring_rst_n west
+  ring_in_* west ring_clk west ring_rst_n east
   ring_out_* east
 }
 set wrong {}

@@ -293,7 +293,7 @@ dict for {chain domain} $chain_domains {
   }
 }
 check chain_domains [expr {[llength $mixed] == 0}] \
-  "every chain in its planned domain[expr {[llength $mixed] ? ", [llength $mixed] not, first: [lindex $mixed 0]" : ""}]"
+  "[llength $mixed] chains outside their planned domain[expr {[llength $mixed] ? ", first: [lindex $mixed 0]" : ""}]"
 foreach {chain domain} {12 ring_clk 13 apb_clk} {
   set outside {}
   set total 0

@@ -120,8 +120,8 @@ module scan_shift_tb;
   endtask
 
   // Flag scan_out edges that come with the clock edge
-  // Every flop has 20 ps of clock to output from the SDF, so an output that
-  // moves at the clock edge means the annotation did not take.
+  // The simulation netlist gives every flop 20 ps of clock to output, so an
+  // output that moves at the clock edge means that delay is missing.
   always @(scan_out) begin
     if ($realtime - edge_time < 0.010 && $realtime > PERIOD) begin
       early_changes = early_changes + 1;
@@ -154,7 +154,6 @@ module scan_shift_tb;
       $finish;
     end
     $display("scan_shift: seed %0d, %0d shift cycles at %0.1f ns", seed, cycles, PERIOD);
-    $sdf_annotate(`SCAN_SDF, dut);
 
     // Drive scan_in after the falling edge and compare before the next rising edge
     for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
@@ -187,6 +186,7 @@ module scan_shift_tb;
       apb_clk = 1'b0;
       if (cycle % 200 == 199) begin
         $display("scan_shift: cycle %0d of %0d", cycle + 1, cycles);
+        $fflush;
       end
     end
 
@@ -197,7 +197,7 @@ module scan_shift_tb;
       if (mismatches[chain] != 0 || compared[chain] < length[chain]) failures = failures + 1;
     end
     if (early_changes != 0) begin
-      $display("scan_shift: %0d scan_out changes at a clock edge, clock-to-output not annotated", early_changes);
+      $display("scan_shift: %0d scan_out changes at a clock edge, flop output delay missing", early_changes);
       failures = failures + 1;
     end
     if (failures == 0) begin
