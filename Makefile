@@ -26,7 +26,7 @@ export FLOW_HOME PLATFORM_DIR RUN_DIR THREADS SLVT_CAP_PCT
 export TOP_NAME = $(TOP)
 export FUNC_SDC
 
-.PHONY: all platform synth floorplan pdn place check ci clean-run FORCE
+.PHONY: all platform synth floorplan pdn place scan check ci clean-run FORCE
 .PHONY: cts global_route route final signoff own_checks
 all: place
 
@@ -144,13 +144,47 @@ $(RUN_DIR)/9_final.gds: $(RUN_DIR)/9_final.odb flow/stream_gds.py
 # OWN_CHECKS lists the project's own make targets that run after the build,
 # each on the final views.
 OWN_CHECKS ?=
+# Own checks are called through a copy of MAKE, so that 'make -n signoff' stays a dry run.
+OWN_MAKE := $(MAKE)
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := $(BUILD)/signoff/saat_slice
 signoff: $(RUN_DIR)/9_final.gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	for check in $(OWN_CHECKS); do $(OWN_MAKE) $$check || status=1; done; \
 	exit $$status
+
+# Scan chains
+# The stitched database is kept only if its chains pass the scan check.
+scan: $(RUN_DIR)/5_scan.odb
+
+$(RUN_DIR)/scan.sha: FORCE
+	@$(STAMP) $@ "" flow/common.tcl flow/scan_stitch.tcl flow/layer_rc.tcl scripts/check_scan.tcl $(FUNC_SDC)
+
+$(RUN_DIR)/5_scan.odb: $(RUN_DIR)/scan.sha $(RUN_DIR)/4_place.odb
+	$(OPENROAD) -log $(LOG_DIR)/5_scan.log flow/scan_stitch.tcl
+	CHECK_ODB=$@ $(OPENROAD) -log $(LOG_DIR)/5_scan_check.log scripts/check_scan.tcl
+
+# Scan check and shift simulation of any database (SCAN_ODB), and the check's own fault cases
+SCAN_ODB ?= $(RUN_DIR)/5_scan.odb
+.PHONY: scan-check scan-sim scan-faults
+scan-check: $(SCAN_ODB)
+	CHECK_ODB=$(SCAN_ODB) $(OPENROAD) -log $(LOG_DIR)/check_scan.log scripts/check_scan.tcl
+
+scan-sim: $(SCAN_ODB)
+	scripts/scan_shift_sim.sh $(SCAN_ODB)
+
+scan-faults: $(RUN_DIR)/5_scan.odb $(RUN_DIR)/4_place.odb
+	tests/scan/run_check_faults.sh $(RUN_DIR)/5_scan.odb $(RUN_DIR)/4_place.odb
+
+# Scan check and shift simulation of the final database at sign-off
+.PHONY: scan-check-final scan-sim-final
+OWN_CHECKS += scan-check-final scan-sim-final
+scan-check-final:
+	$(MAKE) scan-check SCAN_ODB=$(RUN_DIR)/9_final.odb
+
+scan-sim-final:
+	$(MAKE) scan-sim SCAN_ODB=$(RUN_DIR)/9_final.odb
 
 # Placed design check
 check: $(RUN_DIR)/4_place.odb

@@ -9,6 +9,61 @@ set_clock_wire_rc
 apply_dont_use
 release_scan_enable
 
+# Move each reset synchroniser's first stage next to its port
+# The reset's input delay counts from the mean register clock arrival, and
+# its max delay ignores latency only at capture, so on ring_rst_n the wire
+# from the port to the first stage has about 110 ps at SS. The flops of the
+# synchroniser instance found from the port, the cells on the paths from the
+# port (the test-mode bypass too) and the bypass gates' fan-in back to the
+# synchroniser are moved to the port and legalized. Left apart, the bypass
+# gates sent the synchronised reset across the die and back.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach port {rst_n ring_rst_n apb_rst_n} {
+  lassign [[$block findBTerm $port] getFirstPinLocation] ok x y
+  set x [expr {min(max($x, [$core xMin] + 2000), [$core xMax] - 2000)}]
+  set y [expr {min(max($y, [$core yMin] + 2000), [$core yMax] - 2000)}]
+  set moved {}
+  foreach end [get_fanout -from [get_ports $port] -endpoints_only -flat] {
+    if {[get_property $end is_register_clock]} continue
+    set path [find_timing_paths -from [get_ports $port] -to $end -path_delay max]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      lappend moved [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    }
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $end]] getMaster] isSequential]} {
+      set register [get_full_name [get_cells -of_objects $end]]
+      set scope [string range $register 0 [string last . $register]]
+      foreach inst [$block getInsts] {
+        if {[string first $scope [$inst getName]] == 0 && [[$inst getMaster] isSequential]} {
+          lappend moved $inst
+        }
+      }
+    }
+  }
+  set gates {}
+  foreach inst [lsort -unique $moved] {
+    if {![[$inst getMaster] isSequential]} { lappend gates $inst }
+  }
+  foreach inst $gates {
+    set inputs [get_pins -of_objects [sta::find_instance [$inst getName]] -filter "direction == input"]
+    foreach cell [get_fanin -to $inputs -flat -only_cells] {
+      set fanin [sta::sta_to_db_inst $cell]
+      if {$fanin ne "NULL"} { lappend moved $fanin }
+    }
+  }
+  set moved [lsort -unique $moved]
+  if {[llength $moved] > 40} {
+    fail "cts: $port reaches [llength $moved] cells through its synchroniser and bypass"
+  }
+  foreach inst $moved {
+    $inst setLocation $x $y
+  }
+  puts "cts: [llength $moved] cells of the $port synchroniser moved to its port"
+}
+detailed_placement
+
 # Take the macros off the clock
 # The tree builder would put them on a macro tree of their own, clocked well
 # apart from their registers. They are hung on the register tree below.
@@ -30,13 +85,13 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Collect the clk tree's buffered nets, stopping at clock gates
-# Each entry is {net driver_pin x y} in database units.
-proc clock_tree_nets {port} {
+# Collect tap points on the clk tree, stopping at clock gates
+# A tap point is a tree buffer's input or output pin: {net pin x y}, with the
+# net that the lead buffer would join there.
+proc clock_tap_points {port} {
   set block [ord::get_db_block]
   set root [[$block findBTerm $port] getNet]
-  lassign [[$block findBTerm $port] getFirstPinLocation] x y
-  set found [list [list $root "" $x $y]]
+  set found {}
   set queue [list $root]
   while {[llength $queue]} {
     set net [lindex $queue 0]
@@ -46,6 +101,8 @@ proc clock_tree_nets {port} {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       if {[$master isBlock] || ![string match BUF* [$master getName]]} continue
+      lassign [$iterm getAvgXY] ok x y
+      lappend found [list $net "[$inst getName]/[[$iterm getMTerm] getName]" $x $y]
       foreach output [$inst getITerms] {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
         lassign [$output getAvgXY] ok x y
@@ -57,73 +114,174 @@ proc clock_tree_nets {port} {
   return $found
 }
 
-# Shortest distance in um from a point to the pins of a net
-proc distance_to_net {net x y} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set best inf
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] ok px py
-    set best [expr {min($best, abs($px - $x) + abs($py - $y))}]
-  }
-  return [expr {$best / double($dbu)}]
-}
+# Record the register tree alone
+set tree_figures [clock_tree_figures]
+puts "cts: register tree $tree_figures"
 
 # Hang each macro on the register tree about 50 ps early at ff
 # The target is the mean ff arrival at the registers that drive or take the
-# macro's data, less 50 ps. Each buffered net of the clk tree is scored by its
-# driver's ff arrival plus an estimate of the stub's own delay (M5 Elmore
-# term and the added load); among nets within 8 ps of the target the nearest
-# is taken, otherwise the one closest in time.
+# macro's data, less 50 ps. Each macro gets two BUFx8: a tap buffer at a tap
+# point of the tree, so the tree sees one buffer input, and a lead buffer at
+# the macro, which drives the pin's 25 fF over a short wire (through a long M5
+# stub that load alone costs about 0.5 ps/um). The macro's arrival is
+# estimated as the tap point's ff arrival plus t0 + k * d + 0.0017 * d^2 for a
+# stub of d um between the buffers (the last term is M5's Elmore delay). Among
+# tap points within 5 ps of the target the nearest is taken. t0 and k are
+# fitted to the arrivals measured after each pass, and each pass moves the
+# taps whose lead is more than 8 ps off.
 set lead_ps 50.0
-set tree {}
-foreach entry [clock_tree_nets clk] {
-  lassign $entry net driver
-  set start [expr {$driver eq "" ? 0.0 : [clock_arrival_ps $driver clk ff]}]
-  if {$start ne ""} { lappend tree [list $net $start] }
+set lead_buffer BUFx8_ASAP7_75t_L
+set points {}
+foreach entry [clock_tap_points clk] {
+  lassign $entry net pin x y
+  set time [clock_arrival_ps $pin clk ff]
+  if {$time ne ""} { lappend points [list $net $time $x $y] }
 }
-puts "cts: [llength $tree] buffered clk nets searched for macro taps"
+puts "cts: [llength $points] tap points on the clk tree"
 
-# Find every target before any connection, so that timing is updated once
-set targets {}
+# Mean ff arrival at the registers around each macro
+set block [ord::get_db_block]
+set neighbours {}
 foreach iterm $macro_pins {
-  set macro [[$iterm getInst] getName]
+  lappend neighbours [macro_neighbours [[$iterm getInst] getName]]
+}
+proc mean_arrival {pins} {
   set sum 0.0
   set count 0
-  foreach pin [macro_neighbours $macro] {
+  foreach pin $pins {
     set time [clock_arrival_ps $pin clk ff]
     if {$time eq ""} continue
     set sum [expr {$sum + $time}]
     incr count
   }
   if {!$count} {
-    fail "cts: no clocked register around $macro"
+    fail "cts: no clocked register around a macro"
   }
-  lappend targets [expr {$sum / $count - $lead_ps}]
+  return [expr {$sum / $count}]
 }
 
-set taps [open $::report_dir/cts_macro_taps.txt w]
-puts $taps [format "%-44s %-36s %8s %8s %8s" macro tap_net target_ps estimate distance_um]
-foreach iterm $macro_pins target $targets {
-  set macro [[$iterm getInst] getName]
-  lassign [$iterm getAvgXY] ok x y
+# Pick a tap point for a macro: {net time distance_um x y estimate}
+proc pick_tap {points x y target t0 k} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best {}
-  foreach entry $tree {
-    lassign $entry net start
-    set distance [distance_to_net $net $x $y]
-    set estimate [expr {$start + 0.0017 * $distance * $distance + 0.05 * $distance}]
+  foreach point $points {
+    lassign $point net time px py
+    set distance [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
+    set estimate [expr {$time + $t0 + $k * $distance + 0.0017 * $distance * $distance}]
     set error [expr {abs($estimate - $target)}]
-    set score [expr {$error <= 8.0 ? $distance : 1000.0 + $error}]
+    set score [expr {$error <= 5.0 ? $distance : 1000.0 + $error}]
     if {![llength $best] || $score < [lindex $best 0]} {
-      set best [list $score $net $estimate $distance]
+      set best [list $score $net $time $distance $px $py $estimate]
     }
   }
-  lassign $best score net estimate distance
-  $iterm connect $net
-  puts $taps [format "%-44s %-36s %8.1f %8.1f %8.1f" $macro [$net getName] $target $estimate $distance]
-  puts [format "cts: %s on %s, target %.1f ps, estimate %.1f ps, %.1f um away" $macro [$net getName] $target $estimate $distance]
+  return [lrange $best 1 end]
+}
+
+# Fit t0 and k to measured stubs: {distance_um delay_ps} pairs
+proc fit_stub_model {samples} {
+  set n [llength $samples]
+  set sx 0.0
+  set sy 0.0
+  set sxx 0.0
+  set sxy 0.0
+  foreach sample $samples {
+    lassign $sample x y
+    set y [expr {$y - 0.0017 * $x * $x}]
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    set sxx [expr {$sxx + $x * $x}]
+    set sxy [expr {$sxy + $x * $y}]
+  }
+  set denominator [expr {$n * $sxx - $sx * $sx}]
+  set k [expr {$denominator > 0 ? max(0.0, ($n * $sxy - $sx * $sy) / $denominator) : 0.0}]
+  set t0 [expr {($sy - $k * $sx) / $n}]
+  return [list $t0 $k]
+}
+
+# Place the tap and lead buffers at the first taps
+set master [[ord::get_db] findMaster $lead_buffer]
+set tap_buffers {}
+set chosen {}
+set t0 30.0
+set k 0.05
+set index 0
+foreach iterm $macro_pins pins $neighbours {
+  lassign [$iterm getAvgXY] ok x y
+  set target [expr {[mean_arrival $pins] - $lead_ps}]
+  set pick [pick_tap $points $x $y $target $t0 $k]
+  lassign $pick net time distance px py
+  set tap [odb::dbInst_create $block $master macro_clock_tap_$index]
+  set lead [odb::dbInst_create $block $master macro_clock_lead_$index]
+  set stub [odb::dbNet_create $block macro_clock_stub_$index]
+  set output [odb::dbNet_create $block macro_clock_$index]
+  $stub setSigType CLOCK
+  $output setSigType CLOCK
+  $tap setLocation $px $py
+  $tap setPlacementStatus PLACED
+  $lead setLocation $x $y
+  $lead setPlacementStatus PLACED
+  [$tap findITerm A] connect $net
+  [$tap findITerm Y] connect $stub
+  [$lead findITerm A] connect $stub
+  [$lead findITerm Y] connect $output
+  $iterm connect $output
+  lappend tap_buffers $tap
+  lappend chosen $pick
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Measure, refit and move the taps that miss by more than 8 ps
+set samples {}
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set misses 0
+  set arrivals {}
+  set means {}
+  foreach iterm $macro_pins pins $neighbours pick $chosen {
+    lassign $pick net time distance
+    set own [clock_arrival_ps [[$iterm getInst] getName]/clk clk ff]
+    set mean [mean_arrival $pins]
+    lappend samples [list $distance [expr {$own - $time}]]
+    lappend arrivals $own
+    lappend means $mean
+    if {abs($mean - $own - $lead_ps) > 8.0} { incr misses }
+  }
+  lassign [fit_stub_model $samples] t0 k
+  puts [format "cts: tap pass %d, %d of %d macros off by more than 8 ps, stub model t0 %.1f ps k %.3f ps/um" \
+    $pass $misses [llength $macro_pins] $t0 $k]
+  if {!$misses || $pass == 4} break
+  set next {}
+  foreach iterm $macro_pins tap $tap_buffers pick $chosen own $arrivals mean $means {
+    if {abs($mean - $own - $lead_ps) <= 8.0} {
+      lappend next $pick
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    set pick [pick_tap $points $x $y [expr {$mean - $lead_ps}] $t0 $k]
+    lassign $pick net time distance px py
+    set input [$tap findITerm A]
+    $input disconnect
+    $input connect $net
+    $tap setLocation $px $py
+    lappend next $pick
+  }
+  set chosen $next
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Record the taps
+set taps [open $::report_dir/cts_macro_taps.txt w]
+puts $taps [format "%-40s %-28s %8s %8s %8s %8s" macro tap_net target_ps arrival estimate stub_um]
+foreach iterm $macro_pins pick $chosen own $arrivals mean $means {
+  lassign $pick net time distance px py estimate
+  set macro [[$iterm getInst] getName]
+  set target [expr {$mean - $lead_ps}]
+  puts $taps [format "%-40s %-28s %8.1f %8.1f %8.1f %8.1f" $macro [$net getName] $target $own $estimate $distance]
+  puts [format "cts: %s on %s, target %.1f ps, arrival %.1f ps, stub %.1f um" $macro [$net getName] $target $own $distance]
 }
 close $taps
-estimate_parasitics -placement
 
 # Read the constraints again on the built tree
 # Port budgets now refer to the mean register arrival at each corner.
@@ -132,7 +290,7 @@ read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 release_scan_enable
 estimate_parasitics -placement
-report_stage cts_tree [list macro_lead_ff_ps [report_macro_lead cts_tree]]
+report_stage cts_taps [list macro_lead_ff_ps [report_macro_lead cts_taps]]
 
 # Repair setup, then hold with margin
 # The 10 ps hold margin covers the change in clock skew and short-net delay

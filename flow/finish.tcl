@@ -36,10 +36,18 @@ if {$row_area != $cell_area} {
   fail "fill: rows and cells differ by $gap um2"
 }
 
-# Write the final views
+# Write the final views, with fill, decap and taps left out of the netlist
 write_db $::run_dir/9_final.odb
 write_def $::run_dir/9_final.def
-write_verilog $::run_dir/9_final.v
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP" || [string match DECAP* [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::run_dir/9_final.v
 
 # Extract and write SPEF for each corner
 # ASAP7 ships one extraction rule set, so both corners' SPEF come from the

@@ -43,10 +43,14 @@ check_placement -verbose
 route_or_fail -end_incremental -congestion_report_file $::report_dir/grt_congestion_repair.rpt
 
 # Fill every row before detailed routing
-# The decap cells carry M1 obstructions, so the router must see them.
+# The decap cells carry M1 obstructions, so the router must see them. Each
+# gap takes fill of the Vt implant around it, so every Vt's fill is listed.
+array set vt_tag {LVT L RVT R SLVT SL}
 set fillers {}
-foreach pattern {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fillers ${pattern}_ASAP7_75t_$::platform_primary_vt
+foreach vt $::platform_vt_list {
+  foreach pattern {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${pattern}_ASAP7_75t_$vt_tag($vt)
+  }
 }
 filler_placement $fillers
 check_placement -verbose

@@ -12,7 +12,7 @@ if {![grt::have_routes]} {
 }
 
 # Route signals and clocks on M2 to M7
-detailed_route -output_drc $::report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route -output_drc $::report_dir/route_drc.rpt \
   -drc_report_iter_step 10 -verbose 1
 
 # Count router markers

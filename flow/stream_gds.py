@@ -11,7 +11,7 @@ import pya
 
 def main():
     out_dir = os.path.dirname(os.path.abspath(out))
-    def_dir = os.path.dirname(os.path.abspath(def_file))
+    def_dir = os.path.dirname(os.path.realpath(def_file))
 
     # Point the technology at this design's LEF
     # KLayout resolves the .lyt's LEF paths from the DEF's folder, and a LEF it

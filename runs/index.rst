@@ -48,3 +48,23 @@ stages that measure them; a dash means that the stage was not reached.
      - 63,337
      - 9,504
      - `r03-placement.rst`
+   * - r04
+     - clock tree
+     - -128.6
+     - -171.2
+     - +10.4 (FF)
+     - --
+     - --
+     - 66,365
+     - 9,926
+     - `r04-scan-and-clock-tree.rst`
+   * - r05
+     - global route
+     - -33.5
+     - -33.5
+     - +7.6 (FF)
+     - 0
+     - --
+     - 66,373
+     - 9,927
+     - `r05-global-route.rst`
