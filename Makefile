@@ -83,9 +83,8 @@ $(RUN_DIR)/place.sha: FORCE
 $(RUN_DIR)/4_place.odb: $(RUN_DIR)/place.sha $(RUN_DIR)/3_pdn.odb
 	$(OPENROAD) -log $(LOG_DIR)/4_place.log flow/place.tcl
 
-# Clock tree
-# CTS_INPUT is the placed database, or the scan-stitched one once that stage exists.
-CTS_INPUT ?= 4_place.odb
+# Clock tree, on the scan-stitched database
+CTS_INPUT ?= 5_scan.odb
 TIMED := /usr/bin/time -f "%e s elapsed, %M KB peak"
 export CTS_INPUT
 cts: $(RUN_DIR)/6_cts.odb

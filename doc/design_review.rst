@@ -113,7 +113,8 @@ Second reading
      - serious
      - The macros are hung on the register tree about 50 ps earlier than the registers around them, sized at
        the fast corner; the lead is budgeted in the address and write-data setup paths.
-     - Clock tree stage (not built yet); fast-corner hold at the macro pins in ``make signoff``
+     - ``flow/cts.tcl`` (lead of 44.5 to 54 ps at FF in run r04); fast-corner hold at the macro pins in
+       ``make signoff``, not run yet
    * - 4
      - A core reset of 32 cycles is 29.98 ns, less than three ``apb_clk`` periods. The core leaves reset while
        its request synchroniser still shows a request that the APB side is about to end with an error, and the

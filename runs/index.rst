@@ -68,3 +68,13 @@ stages that measure them; a dash means that the stage was not reached.
      - 66,373
      - 9,927
      - `r05-global-route.rst`
+   * - r06
+     - placement
+     - -8.5
+     - -41.2
+     - --
+     - --
+     - --
+     - 63,092
+     - 9,478
+     - `r06-placement-east-ring-reset.rst`

@@ -59,14 +59,24 @@ from = ["rst_n", "ring_rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "each reset port is sampled by the reset_sync of its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n", "apb_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronisers so that the tester drives each domain's reset directly"
-
 # Test controls
 [[crossing]]
 scheme = "static"
 from = ["test_mode"]
 reason = "held for a whole test session and never changed while a clock runs"
+
+# Reserved and unused port bits
+[[allow]]
+what = "constant_output"
+names = ["result_data[50]", "result_data[51]", "result_data[52]", "result_data[53]", "result_data[54]", "result_data[55]"]
+reason = "bits 55 to 50 are zero in both the candidate and the trailer beat (interface, Results)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "only word accesses are defined, so address bits 1 and 0 are ignored; the slave registers its answer from the setup phase and ends the access with apb_pready, so it needs no access-phase strobe"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register of the block has a writable bit above bit 3 (CONTROL bit 0, SHIFT bits 3 to 0)"

@@ -9,29 +9,37 @@ with the project's own Yosys and OpenROAD flow.
 
 ![Placed layout](doc/layout.png)
 
-The picture is the placed design of run r03: eight 256x128 accumulator macros in four mirrored pairs in the middle
+The picture is the placed design of run r03 (earlier pins): eight 256x128 accumulator macros in four mirrored pairs in the middle
 band, the two 64x256 candidate macros in the south band, standard cells in blue, pins in red.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the constraints and the flow through placement are in
-place (run r03). Clock tree, routing, GDS and the full `make signoff` are the next work. The figures below come
-from commit `b23a8a1` and the runs named in the table.
+The design is **not signed off**: no full `make signoff` has finished yet. The RTL, the testbench, the
+constraints and the flow through placement are complete and pass CI. Scan stitching, the clock tree, global and
+detailed routing have run on an earlier placement (runs r04 and r05); fill, GDS and the whole sign-off run are the
+next work. Each figure names its run in `runs/`. The bench figures come from the sign-off bench run of commit
+`d86424f`, and r06 is the CI run of that commit. Runs r04 and r05 used the ring reset pin on the west edge, which
+has since moved to the east edge (see r04).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 0.937 ns at SS, 5% OCV, 28 ps setup uncertainty | placed WNS +28.6 ps, TNS 0 (ideal clocks) | r03 |
-| Hold at FF | 8 ps uncertainty | not reached (no clock tree yet) | -- |
-| Instances | about 50,000 | 59,250 synthesized, 63,337 placed with taps and buffers | r01, r03 |
-| Outline | 3:2, long side east-west, 52% utilization | 264.38 x 176.31 um core, 51.2% | r03 |
-| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | r03 |
+| Core clock | 0.937 ns at SS, 5% OCV, 28 ps setup uncertainty | placed WNS -8.5 ps, TNS -41.2 ps (ideal clocks, current RTL and pins); after global route -33.5 ps on `ring_out_valid` only (older pins) | r06, r05 |
+| Hold at FF | 8 ps uncertainty | +7.6 ps after global route (estimated parasitics) | r05 |
+| Instances | about 50,000 | 59,250 synthesized, 63,092 placed with taps and buffers | r01, r06 |
+| Outline | 3:2, long side east-west, 52% utilization | 264.38 x 176.31 um core, 51.2% | r06 |
+| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | r03 to r05 |
 | Throughput | `postings_per_kcycle` at least 4,000 | 4,000 | bench `test=workload` |
 | Throughput, random IDs | reported | 3,326 | bench `test=workload` |
 | Throughput, back-to-back queries of 4,096 | reported | 3,906 | bench `test=workload` |
+| Bench | every run passes; coverage 90% of lines and branches | 11 runs pass; 99.5% lines, 98.2% branches | signoff `bench`, `coverage` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 17 of 20 | signoff `mutants` |
+| Macro clock lead | macros clocked about 50 ps before their registers | 44.5 to 54.0 ps at FF | r04 |
+| Scan | 12 core chains within 5%, ring and APB chains | 12 x 916 flops, 532 (ring), 51 (APB); shift simulation passes | r04 |
 | Static IR drop | at most 2.5% per rail | not run | -- |
-| Scan | 12 core chains within 5%, ring and APB chains | flops swapped, chains not stitched | -- |
 | Layer RC correlation | median 5%, 95th percentile 15%, R and C within 5% | not run | -- |
-| Signed-off WNS against post-tree estimate | within the routing-stage margin | not run | -- |
+| Signed-off WNS against post-tree estimate | within the routing-stage margin (`doc/margins.rst`) | not run | -- |
+
+The design is flat, so timing across a hierarchy of levels does not apply to it.
 
 ## Using the repository
 
@@ -41,6 +49,8 @@ from commit `b23a8a1` and the runs named in the table.
 | `make place` | platform set-up, synthesis, floorplan, power grid and placement into `build/saat_slice/` |
 | `make check` | holds the placed database to the floorplan and scan targets |
 | `make image` | draws the placed layout to `build/saat_slice/reports/4_place.png` |
+| `make scan` | stitches the scan chains into `5_scan.odb` and checks them |
+| `scripts/xstate_sim.sh [NETLIST]` | four-state Icarus simulation: no control output unknown after reset |
 
 Each stage saves a database and reruns only when the content of its inputs changes. `build/` may be a link to a
 cache folder. Thread counts are pinned (`THREADS`, default 4).
@@ -64,8 +74,15 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 ## Open items
 
-- Clock tree, routing, GDS, IR drop and the full sign-off have not been run.
+- Detailed routing, fill, GDS, IR drop and the full sign-off have not finished. The layer RC fit and its
+  correlation report need extraction of the routed block and are not written yet.
+- Runs r04 and r05 predate the `result_valid` change and the east ring reset pin; the flow must be rerun from
+  synthesis before sign-off.
+- The four-state simulation passes on the RTL. On the stitched netlist five `scan_out` bits are unknown in
+  functional mode, because those chains end on datapath flops without reset; the chain order or an output gate
+  is still to be chosen.
+- Three control mutants survive (`rebuild_hold`, `pass_pending`, a crossbar slot write). With each of them on, the
+  review run gives the same cycles and beats, so they look redundant; this was not proved.
 - The limits file states `cells = 100000` as the planned size, while the statement of work gives about 50,000
-  instances. The synthesized count (59,250) is judged against the specification's figure here.
-- The candidate-list rebuild, the drain's worst case and the reset rules are in `doc/spec.rst`; their bench runs
-  are listed in `doc/design_review.rst`.
+  instances. The synthesized count (59,250) is judged against the statement of work's figure here.
+- The RTL is not frozen yet.
