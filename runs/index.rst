@@ -78,3 +78,13 @@ stages that measure them; a dash means that the stage was not reached.
      - 63,092
      - 9,478
      - `r06-placement-east-ring-reset.rst`
+   * - r07
+     - detailed route, trial sign-off
+     - +16.1
+     - 0.0
+     - +7.2 (FF)
+     - 0
+     - 0 router markers; 1 short (VDD-VSS)
+     - 66,376
+     - 9,928
+     - `r07-route-and-trial-signoff.rst`

@@ -14,20 +14,20 @@ band, the two 64x256 candidate macros in the south band, standard cells in blue,
 
 ## Status
 
-The design is **not signed off**: no full `make signoff` has finished yet. The RTL, the testbench, the
-constraints and the flow through placement are complete and pass CI. Scan stitching, the clock tree, global and
-detailed routing have run on an earlier placement (runs r04 and r05); fill, GDS and the whole sign-off run are the
-next work. Each figure names its run in `runs/`. The bench figures come from the sign-off bench run of commit
-`d86424f`, and r06 is the CI run of that commit. Runs r04 and r05 used the ring reset pin on the west edge, which
-has since moved to the east edge (see r04).
+The design is **not signed off**. The RTL, the testbench, the constraints and the flow through placement are
+complete and pass CI. The flow also runs through scan stitching, clock tree, routing and GDS, and a first sign-off
+run on that layout (run r07) was stopped before it had finished; its misses are listed in `signoff/pending`. Each
+figure names its run in `runs/`. The bench figures come from the sign-off bench run of commit `d86424f`, and r06
+is the CI run of that commit. Runs r04, r05 and r07 used an earlier placement, with the ring reset pin on the west
+edge and without the `result_valid` change, so the flow must be rerun from synthesis before sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 0.937 ns at SS, 5% OCV, 28 ps setup uncertainty | placed WNS -8.5 ps, TNS -41.2 ps (ideal clocks, current RTL and pins); after global route -33.5 ps on `ring_out_valid` only (older pins) | r06, r05 |
-| Hold at FF | 8 ps uncertainty | +7.6 ps after global route (estimated parasitics) | r05 |
+| Core clock | 0.937 ns at SS, 5% OCV, 28 ps setup uncertainty | placed WNS -8.5 ps, TNS -41.2 ps (ideal clocks, current RTL and pins); routed and extracted +16.1 ps (earlier placement) | r06, r07 |
+| Hold at FF | 8 ps uncertainty | +7.2 ps, extracted, `func` | r07 |
 | Instances | about 50,000 | 59,250 synthesized, 63,092 placed with taps and buffers | r01, r06 |
 | Outline | 3:2, long side east-west, 52% utilization | 264.38 x 176.31 um core, 51.2% | r06 |
-| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | r03 to r05 |
+| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | r03 to r07 |
 | Throughput | `postings_per_kcycle` at least 4,000 | 4,000 | bench `test=workload` |
 | Throughput, random IDs | reported | 3,326 | bench `test=workload` |
 | Throughput, back-to-back queries of 4,096 | reported | 3,906 | bench `test=workload` |
@@ -35,7 +35,7 @@ has since moved to the east edge (see r04).
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 17 of 20 | signoff `mutants` |
 | Macro clock lead | macros clocked about 50 ps before their registers | 44.5 to 54.0 ps at FF | r04 |
 | Scan | 12 core chains within 5%, ring and APB chains | 12 x 916 flops, 532 (ring), 51 (APB); shift simulation passes | r04 |
-| Static IR drop | at most 2.5% per rail | not run | -- |
+| Static IR drop | at most 2.5% per rail | 1.53% VDD, 1.23% VSS | r07 |
 | Layer RC correlation | median 5%, 95th percentile 15%, R and C within 5% | not run | -- |
 | Signed-off WNS against post-tree estimate | within the routing-stage margin (`doc/margins.rst`) | not run | -- |
 
@@ -50,6 +50,7 @@ The design is flat, so timing across a hierarchy of levels does not apply to it.
 | `make check` | holds the placed database to the floorplan and scan targets |
 | `make image` | draws the placed layout to `build/saat_slice/reports/4_place.png` |
 | `make scan` | stitches the scan chains into `5_scan.odb` and checks them |
+| `make signoff` | builds to GDS and runs `signoff run signoff/saat_slice.toml` with the project's own checks (hours) |
 | `scripts/xstate_sim.sh [NETLIST]` | four-state Icarus simulation: no control output unknown after reset |
 
 Each stage saves a database and reruns only when the content of its inputs changes. `build/` may be a link to a
@@ -74,9 +75,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 ## Open items
 
-- Detailed routing, fill, GDS, IR drop and the full sign-off have not finished. The layer RC fit and its
-  correlation report need extraction of the routed block and are not written yet.
-- Runs r04 and r05 predate the `result_valid` change and the east ring reset pin; the flow must be rerun from
+- No complete sign-off run has finished. Run r07 shows a VDD to VSS short on M8 near the south-west corner,
+  15 APB inputs without a port buffer, a 32 ps hold miss in shift mode on `rst_n`, and no scan chains in the
+  routed database (its clock tree started from the unstitched placement; the Makefile now starts it from
+  `5_scan.odb`). The layer RC fit and its correlation report are not written yet.
+- Runs r04, r05 and r07 predate the `result_valid` change and the east ring reset pin; the flow must be rerun from
   synthesis before sign-off.
 - The four-state simulation passes on the RTL. On the stitched netlist five `scan_out` bits are unknown in
   functional mode, because those chains end on datapath flops without reset; the chain order or an output gate
