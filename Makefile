@@ -185,6 +185,21 @@ scan-check-final:
 scan-sim-final:
 	$(MAKE) scan-sim SCAN_ODB=$(RUN_DIR)/9_final.odb
 
+# Four-state reset simulation, SLVT share and stage margin at sign-off
+.PHONY: xstate xstate-final slvt-final stage-margin
+OWN_CHECKS += xstate xstate-final slvt-final stage-margin
+xstate:
+	XSTATE_WORK=$(BUILD)/xstate scripts/xstate_sim.sh
+
+xstate-final: $(RUN_DIR)/9_final.v
+	XSTATE_WORK=$(BUILD)/xstate_final scripts/xstate_sim.sh $<
+
+slvt-final: $(RUN_DIR)/9_final.odb
+	CHECK_ODB=$< $(OPENROAD) -log $(LOG_DIR)/check_slvt.log scripts/check_slvt.tcl
+
+stage-margin:
+	python3 scripts/check_stage_margin.py $(RUN_DIR)/reports/cts_summary.txt $(SIGNOFF_OUT)/report.json
+
 # Placed design check
 check: $(RUN_DIR)/4_place.odb
 	CHECK_ODB=$< $(OPENROAD) -log $(LOG_DIR)/check_placed.log scripts/check_placed.tcl
