@@ -9,7 +9,7 @@ set_clock_wire_rc
 apply_dont_use
 release_scan_enable
 
-# Move each reset synchroniser's first stage next to its port
+# Move each reset synchroniser next to its port
 # The reset's input delay counts from the mean register clock arrival, and
 # its max delay ignores latency only at capture, so on ring_rst_n the wire
 # from the port to the first stage has about 110 ps at SS. The flops of the
@@ -289,6 +289,7 @@ set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 release_scan_enable
+time_reset_hold
 estimate_parasitics -placement
 report_stage cts_taps [list macro_lead_ff_ps [report_macro_lead cts_taps]]
 

@@ -9,6 +9,7 @@ set_propagated_clock [all_clocks]
 set_routing_and_rc
 apply_dont_use
 release_scan_enable
+time_reset_hold
 
 # Reserve routing capacity by layer
 # M2 carries most pin-access stubs and vias down to the M1 pins, so half of it
@@ -34,7 +35,9 @@ report_stage grt_initial [list macro_lead_ff_ps [report_macro_lead grt_initial]]
 # The hold margin is 5 ps here, the remaining difference being route detours
 # and coupling, which sign-off's extraction decides.
 global_route -start_incremental
+release_test_mode
 repair_design
+hold_test_mode
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement

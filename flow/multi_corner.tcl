@@ -27,6 +27,23 @@ proc set_clock_wire_rc {} {
   set_wire_rc -clock -layer M5
 }
 
+# Time hold from the reset ports for repair
+# The functional constraints take hold off the reset inputs, but the shift
+# mode times it, and a synchroniser next to its port has little path to spare.
+proc time_reset_hold {} {
+  unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n apb_rst_n}]
+}
+
+# Release and hold test_mode around repair_design
+# Under case analysis its net counts as constant and gets no buffers, yet it
+# reaches the reset bypass gates at the ports.
+proc release_test_mode {} {
+  unset_case_analysis [get_ports test_mode]
+}
+proc hold_test_mode {} {
+  set_case_analysis 0 [get_ports test_mode]
+}
+
 # Find the macros' clock pins
 proc macro_clock_pins {} {
   set pins {}

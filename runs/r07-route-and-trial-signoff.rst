@@ -24,10 +24,12 @@ of the working session, before drc, gatesim and mutants had finished. Its own ex
    FAIL  structure    20 constant outputs (reserved result bits, unstitched scan_out), 45 unread inputs
    FAIL  crossings    the shift-mode reset entry matched nothing
    FAIL  lvs, routing one short, VDD to VSS on M8 at 8.160 4.050 um
+   FAIL  drc          M8.L.1, M8.S.1, V8.S.1-2: 4,644 markers
    FAIL  electrical   6 slew misses on the ring reset net, 15 APB inputs without a buffer
    FAIL  slack        hold/shift: rst_n into u_core_reset.meta, -32 ps at SS
    FAIL  rtl          result_valid and the registers behind it: the layout predates the RTL
 
-The structure and crossings entries were corrected in the configuration after this run. The short, the port
+The structure and crossings entries were corrected in the configuration after this run. The short and the M8 markers come from the power grid: its VDD via stacks pass through the separate M8 strap
+grid and land on VSS straps, 1,539 overlaps on M8. The short, the port
 buffers and the shift-mode reset hold are flow work; the rest needs the flow rerun from synthesis. Each open item
 is in ``signoff/pending``.

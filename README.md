@@ -75,7 +75,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 ## Open items
 
-- No complete sign-off run has finished. Run r07 shows a VDD to VSS short on M8 near the south-west corner,
+- No complete sign-off run has finished. Run r07 shows a VDD to VSS short and 4,644 DRC markers on M8, because the power grid's VDD via stacks pass
+  through the separate M8 strap grid onto VSS straps (`flow/pdn.tcl`),
   15 APB inputs without a port buffer, a 32 ps hold miss in shift mode on `rst_n`, and no scan chains in the
   routed database (its clock tree started from the unstitched placement; the Makefile now starts it from
   `5_scan.odb`). The layer RC fit and its correlation report are not written yet.
