@@ -149,7 +149,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := $(BUILD)/signoff/saat_slice
 signoff: $(RUN_DIR)/9_final.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
 	for check in $(OWN_CHECKS); do $(OWN_MAKE) $$check || status=1; done; \
 	exit $$status
 

@@ -9,22 +9,17 @@ connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build rails and M9 straps
-# Straps are on M8 (horizontal) and M9 (vertical) only, so M2 to M7 stay free for
-# signals. Each M2 to M9 via stack is limited to two cuts across the strap to keep
-# its footprint on M3 to M7 small, and 0.114 um cut pitch keeps V6 and V8 legal.
+# The straps run north-south on M9, and M8 holds only the stacks' landing pads.
+# pdngen builds each grid's via stacks without seeing another grid's shapes, so
+# M8 straps in a grid of their own would short to the other supply's stacks.
+# Each M2 to M9 stack is two cuts wide at 0.114 um pitch, which keeps V6 and V8
+# legal and its footprint on M3 to M7 small.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 2.8 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
-
-# Build M8 straps in a grid of their own
-# With M8 in the rail grid, pdngen looks for rail connections on M8, which runs
-# parallel to M2, and stops with PDN-0179.
-define_pdn_grid -name upper -voltage_domains CORE
-add_pdn_stripe -grid upper -layer M8 -width 1.2 -spacing 2.8 -pitch 8.0 -offset 2.0
-add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Connect the macros' M4 supply pins up to M9
 define_pdn_grid -name macros -macro -cells $::platform_macros -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}

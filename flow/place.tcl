@@ -17,6 +17,11 @@ place_pins -hor_layers M6 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 # Place for timing
 global_placement -timing_driven -density 0.60
 
+# Buffer the ports
+# Each input that switches gets its own buffer beside the pin, so that the
+# block's input load does not depend on the logic behind it.
+buffer_ports -inputs
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

@@ -257,6 +257,36 @@ dict for {first second} $first_stages {
   }
 }
 
+# End a chain on a flop with a reset
+# The last flop drives scan_out in the functional mode as well, so the port is
+# known after reset only if that flop is reset. Synthesis names a flop with a
+# synchronous reset after its $_SDFF* cell. The reset flop nearest the chain's
+# end is moved there, and synchroniser stages are never moved.
+proc end_on_reset_flop {chain order} {
+  global position first_stages
+  if {[string match {*$_SDFF*} [[lindex $order end] getName]]} {
+    return $order
+  }
+  lassign [dict get $position [lindex $order end]] x0 y0
+  set best ""
+  set best_distance 0
+  foreach inst $order {
+    if {![string match {*$_SDFF*} [$inst getName]]} continue
+    if {[dict exists $first_stages $inst] || $inst in [dict values $first_stages]} continue
+    lassign [dict get $position $inst] x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    fail "scan stitch: chain $chain has no flop with a reset to end on"
+  }
+  puts "scan stitch: chain $chain ends on [$best getName], moved [expr {$best_distance / 1000.0}] um"
+  return [concat [lsearch -all -inline -not -exact $order $best] [list $best]]
+}
+
 # Order every chain and place second stages after their first stages
 set chains {}
 for {set chain 0} {$chain < 14} {incr chain} {
@@ -267,6 +297,7 @@ for {set chain 0} {$chain < 14} {incr chain} {
     set at [lsearch -exact $order $first]
     set order [linsert $order [expr {$at + 1}] $second]
   }
+  set order [end_on_reset_flop $chain $order]
   if {[dict exists $first_stages [lindex $order end]]} {
     fail "scan stitch: chain $chain would end on the synchroniser first stage [[lindex $order end] getName]"
   }
