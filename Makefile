@@ -139,6 +139,36 @@ $(RUN_DIR)/9_final.gds: $(RUN_DIR)/9_final.odb flow/stream_gds.py
 	  -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd top=$(TOP) -rd allow_empty='fakeram.*' \
 	  -rd out=$@ 2>&1 | tee $(LOG_DIR)/9_stream.log
 
+# Hand-off views: LEF abstract, a timing model for each corner, SDC for each mode
+# Each corner and each mode is written in an OpenROAD session of its own.
+VIEW_DIR := $(RUN_DIR)/views
+VIEWS = $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)_ss.lib $(VIEW_DIR)/$(TOP)_ff.lib \
+  $(VIEW_DIR)/$(TOP)_func.sdc $(VIEW_DIR)/$(TOP)_shift.sdc
+export SHIFT_SDC
+.PHONY: views views-faults
+views: $(VIEWS)
+
+$(RUN_DIR)/views.sha: FORCE
+	@$(STAMP) $@ "" flow/common.tcl flow/views.tcl scripts/check_views.tcl $(FUNC_SDC) $(SHIFT_SDC)
+
+$(RUN_DIR)/9_final_%.spef: $(RUN_DIR)/9_final.odb ;
+
+$(VIEW_DIR)/$(TOP).lef: $(RUN_DIR)/views.sha $(RUN_DIR)/9_final.odb
+	@mkdir -p $(LOG_DIR)
+	VIEW_CORNER= VIEW_MODE= $(TIMED) -o $(LOG_DIR)/views_lef.time $(OPENROAD) -log $(LOG_DIR)/views_lef.log flow/views.tcl
+
+$(VIEW_DIR)/$(TOP)_%.lib: $(RUN_DIR)/views.sha $(RUN_DIR)/9_final.odb $(RUN_DIR)/9_final_%.spef
+	@mkdir -p $(LOG_DIR)
+	VIEW_CORNER=$* VIEW_MODE= $(TIMED) -o $(LOG_DIR)/views_$*.time $(OPENROAD) -log $(LOG_DIR)/views_$*.log flow/views.tcl
+
+$(VIEW_DIR)/$(TOP)_%.sdc: $(RUN_DIR)/views.sha $(RUN_DIR)/9_final.odb $(RUN_DIR)/9_final_ss.spef $(RUN_DIR)/9_final_ff.spef
+	@mkdir -p $(LOG_DIR)
+	VIEW_CORNER= VIEW_MODE=$* $(TIMED) -o $(LOG_DIR)/views_$*.time $(OPENROAD) -log $(LOG_DIR)/views_$*.log flow/views.tcl
+
+# The view check is seen to fail on broken copies of the views
+views-faults: $(VIEWS)
+	RUN_DIR=$(RUN_DIR) THREADS=$(THREADS) tests/views/run_check_faults.sh $(RUN_DIR)/9_final.odb
+
 # Sign-off
 # OWN_CHECKS lists the project's own make targets that run after the build,
 # each on the final views.
@@ -187,7 +217,7 @@ scan-sim-final:
 
 # Four-state reset simulation, SLVT share and stage margin at sign-off
 .PHONY: xstate xstate-final slvt-final stage-margin
-OWN_CHECKS += xstate xstate-final slvt-final stage-margin
+OWN_CHECKS += xstate xstate-final slvt-final stage-margin views
 xstate:
 	XSTATE_WORK=$(BUILD)/xstate scripts/xstate_sim.sh
 

@@ -275,8 +275,10 @@ The ring enters on the west edge and leaves on the east edge at the middle band'
 inside the west edge and stage two just inside the east edge, and the 265 wires between them run on M6 over
 the macros, which block only M1 to M4. Crossbar and update wires cross the ring on M5 and M7.
 
-Signals use M1 to M7. Power uses the M1 and M2 rails and straps on M8 and M9 only, joined to the rails and to
-the macros' M4 pins by via stacks.
+Signals use M1 to M7, and power uses M8 and M9 only above the M1 and M2 rails. The supply straps run
+north-south on M9, 1.2 um wide at an 8 um pitch for each supply, and are the block's supply pins. Via stacks of
+two cuts join them to the rails and to the macros' M4 pins, so M8 carries only the stacks' landing pads. M8
+straps of their own would cross the other supply's stacks, which the grid generator does not avoid.
 
 Clock structure
 ~~~~~~~~~~~~~~~

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 load_libraries
 read_db $::run_dir/4_place.odb
+read_constraints $::env(FUNC_SDC)
 
 set block [ord::get_db_block]
 set core_chains 12
@@ -257,21 +258,42 @@ dict for {first second} $first_stages {
   }
 }
 
+# Find the flops that each domain reset clears
+# With every reset synchroniser's output asserted and the functional case
+# analysis in place, a flop whose D input is then constant is known after reset.
+set reset_pins {}
+foreach inst [$block getInsts] {
+  if {[string match {u_*_reset.rst_sync*} [$inst getName]]} {
+    lappend reset_pins [get_pins [$inst getName]/QN]
+  }
+}
+if {[llength $reset_pins] != 3} {
+  fail "scan stitch: found [llength $reset_pins] reset synchroniser outputs, expected 3"
+}
+set_case_analysis 0 $reset_pins
+set reset_flops {}
+foreach inst [concat {*}[dict values $flops]] {
+  if {[sta::pin_sim_logic_value [get_pins [$inst getName]/D]] in {0 1}} {
+    dict set reset_flops $inst 1
+  }
+}
+unset_case_analysis $reset_pins
+puts "scan stitch: [dict size $reset_flops] flops are known after reset"
+
 # End a chain on a flop with a reset
 # The last flop drives scan_out in the functional mode as well, so the port is
-# known after reset only if that flop is reset. Synthesis names a flop with a
-# synchronous reset after its $_SDFF* cell. The reset flop nearest the chain's
-# end is moved there, and synchroniser stages are never moved.
+# known after reset only if that flop is reset. The reset flop nearest the
+# chain's end is moved there, and synchroniser stages are never moved.
 proc end_on_reset_flop {chain order} {
-  global position first_stages
-  if {[string match {*$_SDFF*} [[lindex $order end] getName]]} {
+  global position first_stages reset_flops
+  if {[dict exists $reset_flops [lindex $order end]]} {
     return $order
   }
   lassign [dict get $position [lindex $order end]] x0 y0
   set best ""
   set best_distance 0
   foreach inst $order {
-    if {![string match {*$_SDFF*} [$inst getName]]} continue
+    if {![dict exists $reset_flops $inst]} continue
     if {[dict exists $first_stages $inst] || $inst in [dict values $first_stages]} continue
     lassign [dict get $position $inst] x y
     set distance [expr {abs($x - $x0) + abs($y - $y0)}]
@@ -409,7 +431,6 @@ dict for {chain order} $chains {
 # flop of a chain would otherwise drive up to 200 um of wire, its functional
 # loads included.
 set cells_before [llength [$block getInsts]]
-read_constraints $::env(FUNC_SDC)
 set_routing_and_rc
 apply_dont_use
 release_scan_enable

@@ -88,3 +88,13 @@ stages that measure them; a dash means that the stage was not reached.
      - 66,376
      - 9,928
      - `r07-route-and-trial-signoff.rst`
+   * - r08
+     - global route (stopped in detailed route)
+     - +0.5
+     - 0.0
+     - +6.2 (FF)
+     - 0
+     - --
+     - 67,601
+     - 10,015
+     - `r08-global-route-stitched.rst`
