@@ -230,6 +230,34 @@ slvt-final: $(RUN_DIR)/9_final.odb
 stage-margin:
 	python3 scripts/check_stage_margin.py $(RUN_DIR)/reports/cts_summary.txt $(SIGNOFF_OUT)/report.json
 
+# Layer RC fit and its correlation check
+# The fit is run by hand on a routed run and writes flow/layer_rc_fitted.tcl,
+# which is committed. The check compares that file's pre-route estimate with
+# the extraction of the final layout. It is phony, so that a failing run keeps
+# its report.
+RC_ODB ?= $(RUN_DIR)/9_final.odb
+RC_SPEF ?= $(RUN_DIR)/9_final_ss.spef
+RC_LAYER_RC ?= flow/layer_rc_fitted.tcl
+RC_SOURCE ?= $(notdir $(RC_ODB)) and $(notdir $(RC_SPEF))
+.PHONY: layer-rc-fit rc-correlation rc-correlation-bad
+layer-rc-fit: $(RC_ODB) $(RC_SPEF)
+	@mkdir -p $(LOG_DIR)
+	RC_ODB=$(RC_ODB) RC_SPEF=$(RC_SPEF) RC_OUTPUT=flow/layer_rc_fitted.tcl RC_SOURCE="$(RC_SOURCE)" TMPDIR=/tmp \
+	  $(OPENROAD) -log $(LOG_DIR)/layer_rc_fit.log scripts/fit_layer_rc.tcl
+
+OWN_CHECKS += rc-correlation
+rc-correlation: $(RC_ODB) $(RC_SPEF)
+	@mkdir -p $(LOG_DIR) $(RUN_DIR)/reports
+	RC_ODB=$(RC_ODB) RC_SPEF=$(RC_SPEF) RC_LAYER_RC=$(RC_LAYER_RC) RC_REPORT=$(RUN_DIR)/reports/rc_correlation.txt \
+	  $(OPENROAD) -log $(LOG_DIR)/rc_correlation.log scripts/check_rc_correlation.tcl
+
+# The check is seen to fail on a layer file with M4's capacitance 20% high
+rc-correlation-bad: $(RC_ODB) $(RC_SPEF)
+	! RC_ODB=$(RC_ODB) RC_SPEF=$(RC_SPEF) RC_LAYER_RC=tests/cases/rc/layer_rc_m4_c_high.tcl \
+	  RC_REPORT=$(RUN_DIR)/reports/rc_correlation_bad.txt \
+	  $(OPENROAD) -log $(LOG_DIR)/rc_correlation_bad.log scripts/check_rc_correlation.tcl
+	grep -q '^  M4 off the extraction' $(RUN_DIR)/reports/rc_correlation_bad.txt
+
 # Placed design check
 check: $(RUN_DIR)/4_place.odb
 	CHECK_ODB=$< $(OPENROAD) -log $(LOG_DIR)/check_placed.log scripts/check_placed.tcl
