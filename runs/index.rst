@@ -98,3 +98,31 @@ stages that measure them; a dash means that the stage was not reached.
      - 67,601
      - 10,015
      - `r08-global-route-stitched.rst`
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``88dcac2``, the last commit that changed ``rtl/``. From that commit on, coverage
+(90% of lines and branches) runs in CI with the bench, and later changes to the design are made in the flow or as
+ECOs. The figures below come from the stitched database ``5_scan.odb`` of run r09, the first run of the frozen RTL
+with the final scan order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells after scan stitching
+     - 63,369 cells, 9,248 um2 (11,575 scan flops)
+   * - Tap cells
+     - 252 um2
+   * - Macros
+     - 14,348 um2 (eight 256x128, two 64x256)
+   * - Core for 52% utilization, 3:2, long side east-west
+     - 262.28 x 174.86 um (45,862 um2)
+   * - Core of the flow (``flow/floorplan.tcl``)
+     - 264.17 x 176.31 um, 51.2% after scan stitching
+
+The flow sizes its core from the synthesized area with an allowance for placement growth, so it comes out 0.7%
+larger than the post-scan area asks for. The outline proposed for the limits is the 52% core, 262.28 x 174.86 um,
+inside a die of 266.60 x 179.18 um with the flow's pin margin of 2.16 um.
