@@ -33,10 +33,12 @@ report_stage grt_initial [list macro_lead_ff_ps [report_macro_lead grt_initial]]
 
 # Repair on global-route parasitics
 # The hold margin is 5 ps here, the remaining difference being route detours
-# and coupling, which sign-off's extraction decides.
+# and coupling, which sign-off's extraction decides. Slew and capacitance keep
+# a 10% margin, because one pin that was clean here reached 326.5 ps against
+# the 320 ps limit once extracted (run r09).
 global_route -start_incremental
 release_test_mode
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 hold_test_mode
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5

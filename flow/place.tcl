@@ -19,8 +19,31 @@ global_placement -timing_driven -density 0.60
 
 # Buffer the ports
 # Each input that switches gets its own buffer beside the pin, so that the
-# block's input load does not depend on the logic behind it.
+# block's input load does not depend on the logic behind it. An output gets
+# one only where logic other than a buffer drives it, because most outputs
+# already leave through the buffers that synthesis put on them and a second
+# one would only cost the ring's short output budget.
 buffer_ports -inputs
+set block [ord::get_db_block]
+set output_count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set driver ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getMaster]
+    }
+  }
+  if {$driver eq "" || [string match TIE* [$driver getName]]} continue
+  set lib_cell [get_lib_cells */[$driver getName]]
+  if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} continue
+  set box [$bterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  incr output_count
+  insert_buffer -buffer_cell [lindex $::platform_buffer 0] -net [get_nets [[$bterm getNet] getName]] \
+    -buffer_name output_buffer_$output_count -net_name output_net_$output_count -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  puts "place: buffered output [$bterm getName] behind [$driver getName]"
+}
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

@@ -426,6 +426,20 @@ dict for {chain order} $chains {
   dict set wires $chain [chain_wire $chain $order]
 }
 
+# Buffer each scan input at its pin
+# The scan inputs had no loads when placement buffered the ports, so each one
+# that reaches its first flop straight gets its buffer here.
+set dbu [$block getDbUnitsPerMicron]
+for {set chain 0} {$chain < 14} {incr chain} {
+  set bterm [$block findBTerm scan_in\[$chain\]]
+  set loads [lmap iterm [[$bterm getNet] getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength $loads] == 1 && [dict exists $::repeaters [lindex $loads 0]]} continue
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell [lindex $::platform_buffer 0] -net [get_nets [[$bterm getNet] getName]] \
+    -buffer_name scan_in_buffer_$chain -net_name scan_in_net_$chain -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  puts "scan stitch: buffered scan_in\[$chain\]"
+}
+
 # Buffer the long chain ends
 # The chains start and end at the scan pins on the south edge, so the last
 # flop of a chain would otherwise drive up to 200 um of wire, its functional
