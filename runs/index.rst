@@ -98,6 +98,16 @@ stages that measure them; a dash means that the stage was not reached.
      - 67,601
      - 10,015
      - `r08-global-route-stitched.rst`
+   * - r09
+     - sign-off
+     - +15.3
+     - 0.0
+     - +2.9 (FF)
+     - 0
+     - 0
+     - 67,520
+     - 9,758
+     - `r09-first-signoff.rst`
 
 RTL freeze
 ----------
