@@ -115,6 +115,26 @@ $(RUN_DIR)/8_route.odb: $(RUN_DIR)/route.sha $(RUN_DIR)/7_global_route.odb
 	THREADS=$(ROUTE_THREADS) $(TIMED) -o $(LOG_DIR)/8_route.time \
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(LOG_DIR)/8_route.log flow/route.tcl
 
+# ECO round on the routed database
+# Sign-off's SPEF is read for each corner where it exists, and the routed
+# database is extracted where it does not. 'make final FINAL_INPUT=8_eco.odb'
+# then builds the final views from the result.
+ECO_SPEF_SS ?= $(BUILD)/signoff/saat_slice/parasitics/SS.spef
+ECO_SPEF_FF ?= $(BUILD)/signoff/saat_slice/parasitics/FF.spef
+ECO_SETUP_MARGIN_PS ?= 0
+ECO_HOLD_MARGIN_PS ?= 5
+export ECO_SPEF_SS ECO_SPEF_FF ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS
+.PHONY: eco
+eco: $(RUN_DIR)/8_eco.odb
+
+$(RUN_DIR)/eco.sha: FORCE
+	@$(STAMP) $@ "$(ECO_SPEF_SS) $(ECO_SPEF_FF) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS)" \
+	  flow/common.tcl flow/multi_corner.tcl flow/eco.tcl flow/layer_rc.tcl $(FUNC_SDC)
+
+$(RUN_DIR)/8_eco.odb: $(RUN_DIR)/eco.sha $(RUN_DIR)/8_route.odb
+	@mkdir -p $(LOG_DIR)
+	$(TIMED) -o $(LOG_DIR)/8_eco.time $(OPENROAD) -log $(LOG_DIR)/8_eco.log flow/eco.tcl
+
 # Final views: database, DEF, netlist, SPEF and GDS
 # FINAL_INPUT is the routed database, or an ECO's output.
 FINAL_INPUT ?= 8_route.odb

@@ -1,0 +1,427 @@
+# ECO round on the routed database
+
+source [file join [file dirname [info script]] multi_corner.tcl]
+set input $::run_dir/8_route.odb
+set output $::run_dir/8_eco.odb
+set setup_margin $::env(ECO_SETUP_MARGIN_PS)
+set hold_margin $::env(ECO_HOLD_MARGIN_PS)
+set eco_script [info script]
+set start [clock seconds]
+proc progress {message} {
+  puts [format "eco: %s (%d s)" $message [expr {[clock seconds] - $::start}]]
+}
+
+# Return what a report prints, failing if it fails
+proc capture {script} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $script} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    fail "eco: $message"
+  }
+  return $text
+}
+
+# Extract the routed database in a session of its own
+# Extraction drops the router's patches from the database in memory, so the
+# ECO session must never write a database that it has extracted.
+if {[info exists ::env(ECO_EXTRACT_TO)]} {
+  load_corners
+  read_db $input
+  define_process_corner -ext_model_index 0 rcx
+  extract_parasitics -ext_model_file $::platform_kit/rcx_patterns.rules
+  write_spef $::env(ECO_EXTRACT_TO)
+  exit 0
+}
+
+# Extract where sign-off's SPEF is missing
+set extracted $::run_dir/8_eco_input.spef
+set spef_files {}
+foreach corner {ss ff} {
+  set spef $::env(ECO_SPEF_[string toupper $corner])
+  if {![file exists $spef]} {
+    progress "$spef not found, $corner takes the extraction of $input"
+    set spef $extracted
+  } elseif {[file mtime $spef] < [file mtime $input]} {
+    fail "eco: $spef is older than $input, so it was not extracted from it"
+  }
+  dict set spef_files $corner $spef
+}
+if {$extracted in [dict values $spef_files]} {
+  file delete $extracted
+  file mkdir $::run_dir/logs
+  set ::env(ECO_EXTRACT_TO) $extracted
+  if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+      -log $::run_dir/logs/8_eco_extract.log $eco_script >@ stdout 2>@ stderr} message]} {
+    fail "eco: extraction: $message"
+  }
+  unset ::env(ECO_EXTRACT_TO)
+  progress "extracted $input into $extracted"
+}
+
+# Read the routed database and the functional constraints
+load_corners
+read_db $input
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_routing_and_rc
+apply_dont_use
+set block [ord::get_db_block]
+progress "read $input"
+
+# Read a SPEF, failing unless it covers exactly the routed nets
+# Unknown names show a SPEF of another database, such as the final views of
+# an earlier ECO. The net count is compared per file, because the annotation
+# report below covers only the first corner.
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr routed }
+}
+proc read_parasitics {corner spef} {
+  utl::teeStringBegin
+  set failed [catch {read_spef -corner $corner $spef} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    fail "eco: read_spef $spef: $message"
+  }
+  set unknown [regexp -all -line {^\[WARNING STA-[0-9]+\] .* not found\.$} $log]
+  if {$unknown} {
+    fail "eco: $spef names $unknown nets or pins that $::input lacks, so it belongs to another database"
+  }
+  if {[catch {exec grep -c {^\*D_NET} $spef} nets]} {
+    set nets 0
+  }
+  if {$nets != $::routed} {
+    fail "eco: $spef has $nets nets, $::input has $::routed routed nets"
+  }
+  progress "read $spef for $corner"
+}
+dict for {corner spef} $spef_files {
+  read_parasitics $corner $spef
+}
+
+# Fail on routed nets without parasitics
+# Only drivers without wires (unloaded inputs, dummy clock loads) may lack them.
+set text [capture { report_parasitic_annotation -report_unannotated }]
+set unannotated 0
+set bare 0
+foreach line [split $text \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  incr unannotated
+  if {[string first / $name] >= 0} {
+    set term [$block findITerm $name]
+  } else {
+    set term [$block findBTerm $name]
+  }
+  if {$term eq "NULL"} {
+    fail "eco: unannotated driver $name is not in the database"
+  }
+  set net [$term getNet]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    incr bare
+    if {$bare <= 10} { puts "routed but not annotated: $name ([$net getName])" }
+  }
+}
+if {$bare} {
+  fail "eco: $bare routed nets have no parasitics at ss"
+}
+progress "parasitics on every routed net, $unannotated unrouted drivers"
+
+# Time shift paths and reset hold as the repair stages do
+release_scan_enable
+time_reset_hold
+
+# Count endpoints below a margin at one corner
+proc count_below {corner path_delay margin} {
+  set text [capture {
+    report_checks -path_delay $path_delay -corner $corner -slack_max $margin \
+      -group_path_count 1000000 -endpoint_path_count 1 -format end
+  }]
+  set count 0
+  foreach line [split $text \n] {
+    if {[regexp {\((VIOLATED|MET)\)\s*$} $line]} { incr count }
+  }
+  return $count
+}
+
+# Report setup and hold per corner
+proc report_slack {label} {
+  global setup_margin hold_margin
+  set figures {}
+  set out [open $::report_dir/eco_slack.txt a]
+  set header [format "%-10s %-6s %10s %10s %6s %10s %10s %6s" stage corner setup_wns setup_tns below hold_wns hold_tns below]
+  puts "eco: $header"
+  if {$label eq "before"} { puts $out $header }
+  foreach corner {ss ff} {
+    set row [list \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [count_below $corner max $setup_margin] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner] \
+      [count_below $corner min $hold_margin]]
+    set line [format "%-10s %-6s %10.1f %10.1f %6d %10.1f %10.1f %6d" $label $corner {*}$row]
+    puts "eco: $line"
+    puts $out $line
+    dict set figures $corner $row
+  }
+  close $out
+  return $figures
+}
+progress "slack in ps, below = endpoints under the setup margin of $setup_margin or the hold margin of $hold_margin"
+file delete $::report_dir/eco_slack.txt
+set before [report_slack before]
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -digits 1 > $::report_dir/eco_before_setup.txt
+report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded -digits 1 > $::report_dir/eco_before_hold.txt
+
+# Copy the database when nothing needs repair
+set below 0
+dict for {corner row} $before {
+  incr below [expr {[lindex $row 2] + [lindex $row 5]}]
+}
+if {!$below} {
+  file copy -force $input $output
+  file mtime $output [clock seconds]
+  progress "no endpoint below the margins, so $output is a copy of $input"
+  exit 0
+}
+
+# Record cells and net connections before the edits
+proc net_terms {net} {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend terms [$bterm getName]
+  }
+  return [lsort $terms]
+}
+proc snapshot {} {
+  set cells {}
+  set nets {}
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set nets [$net getName] [net_terms $net]
+  }
+  return [list $cells $nets]
+}
+
+# Open the round
+remove_fillers
+global_route -start_incremental
+lassign [snapshot] cells_before nets_before
+progress "fillers removed, incremental global route started"
+
+# Repair setup, then hold
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+progress "setup repaired"
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+progress "hold repaired"
+
+# Find new and resized cells
+set fresh {}
+set resized {}
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    lappend fresh $inst
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend unchanged $inst
+  }
+}
+set removed 0
+dict for {name record} $cells_before {
+  if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+progress "[llength $fresh] cells added, [llength $resized] resized, $removed removed"
+
+# Legalize only the new and resized cells
+# Where they do not fit between locked cells, every cell is legalized and the
+# nets of the cells that moved are rerouted as well.
+foreach inst $unchanged {
+  $inst setPlacementStatus LOCKED
+}
+set crowded [catch {detailed_placement} message]
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+if {$crowded} {
+  progress "legalization between locked cells failed ($message), legalizing every cell"
+  detailed_placement
+}
+check_placement -verbose
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} { incr unplaced }
+}
+if {$unplaced} {
+  fail "eco: $unplaced cells unplaced after legalization"
+}
+progress "new and resized cells legalized"
+report_slack repaired
+
+# Collect the nets whose pins changed or moved
+set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_terms $net]} {
+    dict set touched $name 1
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]} {
+    lassign [dict get $cells_before $name] master origin orient
+    if {$master eq [[$inst getMaster] getName] && $origin eq [$inst getOrigin] && $orient eq [$inst getOrient]} continue
+    if {$master eq [[$inst getMaster] getName]} { incr moved }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+  }
+}
+progress "$moved unchanged cells moved, [dict size $touched] nets touched"
+
+# Remove the wires of touched nets
+proc destroy_wires {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+progress "[destroy_wires [dict keys $touched]] wires destroyed"
+
+# Close the round
+if {[catch {global_route -end_incremental -congestion_report_file $::report_dir/eco_congestion.rpt} message]} {
+  fail "eco: global route: $message"
+}
+progress "incremental global route done"
+
+# Fill the rows again before detailed routing
+# The decap cells carry M1 obstructions, so the router must see them.
+array set vt_tag {LVT L RVT R SLVT SL}
+set fillers {}
+foreach vt $::platform_vt_list {
+  foreach pattern {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${pattern}_ASAP7_75t_$vt_tag($vt)
+  }
+}
+filler_placement $fillers
+check_placement -verbose
+connect_supplies
+progress "rows filled"
+
+# Find the nets named in router messages
+proc nets_in_messages {text id} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach line [split $text \n] {
+    if {[string first $id $line] < 0} continue
+    foreach token [regexp -all -inline {[^\s(),:;]+} $line] {
+      set token [string trimright $token .]
+      set net [$block findNet $token]
+      if {$net eq "NULL"} {
+        set term [$block findITerm $token]
+        if {$term ne "NULL"} { set net [$term getNet] }
+      }
+      if {$net eq "NULL" && [string match PIN/* $token]} {
+        set term [$block findBTerm [string range $token 4 end]]
+        if {$term ne "NULL"} { set net [$term getNet] }
+      }
+      if {$net ne "NULL" && ![$net isSpecial]} { lappend names [$net getName] }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# Route, removing the wires of nets without pin access and routing again
+# On a routed block the router can stop with DRT-1231 on nets that the ECO
+# did not touch. Their old wires block the access, so they are routed afresh.
+set drc_report $::report_dir/eco_route_drc.rpt
+file delete $drc_report
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  set blocked [nets_in_messages $log DRT-1231]
+  if {$message ne "DRT-1231" || ![llength $blocked] || $attempt == 3} {
+    fail "eco: detailed route, attempt $attempt: $message"
+  }
+  progress "detailed route attempt $attempt stopped on pin access of [llength $blocked] nets: [lrange $blocked 0 9]"
+  destroy_wires $blocked
+}
+unset log
+progress "detailed route done in $attempt attempts"
+
+# Fail on router markers, open nets and antenna violations
+proc check_routing {drc_report} {
+  if {[catch {drt::detailed_route_num_drvs} markers]} {
+    fail "eco: no router marker count: $markers"
+  }
+  puts "eco: $markers router markers"
+  if {$markers} {
+    fail "eco: $markers router markers, see $drc_report"
+  }
+  set open 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      incr open
+      if {$open <= 10} { puts "unrouted net: [$net getName]" }
+    }
+  }
+  if {$open} {
+    fail "eco: $open nets unrouted"
+  }
+  set antennas [check_antennas -report_file $::report_dir/eco_antennas.txt]
+  if {$antennas} {
+    fail "eco: $antennas antenna violations, see $::report_dir/eco_antennas.txt"
+  }
+}
+check_routing $drc_report
+progress "no router markers, open nets or antenna violations"
+
+# Write the database before extraction, which drops the router's patches
+connect_supplies
+write_db $output
+progress "wrote $output"
+
+# Report on extracted parasitics
+define_process_corner -ext_model_index 0 rcx
+extract_parasitics -ext_model_file $::platform_kit/rcx_patterns.rules
+write_spef $::run_dir/8_eco.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $::run_dir/8_eco.spef
+}
+set after [report_slack after]
+foreach corner {ss ff} {
+  lassign [dict get $before $corner] setup_wns setup_tns setup_below hold_wns hold_tns hold_below
+  lassign [dict get $after $corner] new_setup_wns new_setup_tns new_setup_below new_hold_wns new_hold_tns new_hold_below
+  puts [format "eco: %s setup WNS %.1f -> %.1f ps, hold WNS %.1f -> %.1f ps, endpoints below margin %d -> %d" \
+    $corner $setup_wns $new_setup_wns $hold_wns $new_hold_wns \
+    [expr {$setup_below + $hold_below}] [expr {$new_setup_below + $new_hold_below}]]
+}
+hold_scan_enable
+report_stage eco [list cells_added [llength $fresh] cells_resized [llength $resized] cells_removed $removed \
+  nets_rerouted [dict size $touched] route_attempts $attempt macro_lead_ff_ps [report_macro_lead eco]]
+progress done
