@@ -294,6 +294,8 @@ Scan
 ----
 
 Every flop is a scan flop. Chains 0 to 11 are core chains within 5% of each other in length, chain 12 holds the
-ring's flops and chain 13 the APB domain's. No chain ends on a synchroniser's first stage. In ``shift`` mode
+ring's flops and chain 13 the APB domain's. No chain ends on a synchroniser's first stage, and every chain ends
+on a flop that its domain's reset clears, so each ``scan_out`` bit is 0 or 1 after reset in the functional mode.
+Each ``scan_in`` has its own buffer at the pin. In ``shift`` mode
 ``scan_enable`` opens every clock gate. The scan ports stand in the RTL with the outputs tied low, and the flow
 stitches the chains.
