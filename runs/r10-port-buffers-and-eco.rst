@@ -1,0 +1,37 @@
+r10: port buffers, slew margin and the ECO stage
+================================================
+
+Commit ``6af54c0`` was built from placement with buffers on the three logic-driven outputs and on every scan
+input, and with a 10% slew and capacitance margin in global-route repair. Its sign-off run judged the routed
+database ``8_route.odb`` through ``9_final.odb``.
+
+.. code-block:: text
+
+   place: wns_ps -8.5  tns_ps -41.2   buffered output apb_pready, post_ready, result_valid
+   scan stitch: buffered scan_in[0] .. scan_in[13]
+   grt:   setup_wns_ss_ps 1.0   hold_wns_ff_ps 6.8
+   route: setup_wns_ss_ps 17.4  hold_wns_ff_ps -7.3 (bucket_count[460]$_SDFF_PP0_/SI)  0 violations
+   SIGNOFF FAIL saat_slice (not signed off): 27 passed; failed: slack
+   hold/func/FF: -0.007567 ns, scan_in[9] to bucket_count[460]$_SDFF_PP0_/SI; 1 of 24748 endpoints miss
+
+Sign-off passed `electrical` (the port buffers and the slew margin worked), DRC (0 judged markers), LVS, routing,
+IR drop (1.80%), clocks and every other check. Setup slack was +25.4 ps at SS. One endpoint missed hold by
+7.6 ps at FF and by 0.7 ps at SS, in both modes: the new buffer on ``scan_in[9]`` drives the chain's first flop
+straight, and the path was clean at global route with its 5 ps margin. The project's own checks passed on this
+layout (scan chains and shift simulation, four-state simulation of the RTL and of ``9_final.v``, SLVT share 0%,
+stage margin).
+
+The last miss is fixed by the scripted ECO stage (``flow/eco.tcl``, ``make eco``) on the routed database with
+sign-off's parasitics of each corner:
+
+.. code-block:: text
+
+   eco: stage      corner  setup_wns  setup_tns  below   hold_wns   hold_tns  below
+   eco: before     ss           17.4        0.0      0       -0.6       -0.6      1
+   eco: before     ff          183.8        0.0      0       -7.3       -7.3      4
+   eco: repaired   ss           17.4        0.0      0       21.8        0.0      0
+   eco: repaired   ff          183.8        0.0      0        5.0        0.0      0
+   eco: 0 unchanged cells moved, 10 nets touched
+
+The first detailed route of the ECO stopped on a pin without an access point (DRT-1231, on a net that the
+ECO had not touched), and the stage destroyed that net's wires and routed again.
