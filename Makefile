@@ -136,9 +136,11 @@ $(RUN_DIR)/8_eco.odb: $(RUN_DIR)/eco.sha $(RUN_DIR)/8_route.odb
 	$(TIMED) -o $(LOG_DIR)/8_eco.time $(OPENROAD) -log $(LOG_DIR)/8_eco.log flow/eco.tcl
 
 # Final views: database, DEF, netlist, SPEF and GDS
-# FINAL_INPUT is the ECO stage's output, which is a copy of the routed
-# database when nothing misses. FINAL_INPUT=8_route.odb skips the ECO stage.
-FINAL_INPUT ?= 8_eco.odb
+# FINAL_INPUT is the routed database, or the ECO stage's output with
+# FINAL_INPUT=8_eco.odb. The ECO stage is not in the default build yet,
+# because its detailed route on the full layout stopped twice on pin access
+# (DRT-1231) in run r10.
+FINAL_INPUT ?= 8_route.odb
 export FINAL_INPUT
 FINAL_VIEWS := $(RUN_DIR)/9_final.odb $(RUN_DIR)/9_final.def $(RUN_DIR)/9_final.v
 final: $(RUN_DIR)/9_final.gds

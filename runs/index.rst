@@ -108,6 +108,16 @@ stages that measure them; a dash means that the stage was not reached.
      - 67,520
      - 9,758
      - `r09-first-signoff.rst`
+   * - r10
+     - sign-off; ECO stage stopped in detailed route
+     - +25.4
+     - 0.0
+     - -7.6 (FF, 1 endpoint)
+     - 0
+     - 0
+     - 67,531
+     - 9,760
+     - `r10-port-buffers-and-eco.rst`
 
 RTL freeze
 ----------

@@ -33,5 +33,11 @@ sign-off's parasitics of each corner:
    eco: repaired   ff          183.8        0.0      0        5.0        0.0      0
    eco: 0 unchanged cells moved, 10 nets touched
 
-The first detailed route of the ECO stopped on a pin without an access point (DRT-1231, on a net that the
-ECO had not touched), and the stage destroyed that net's wires and routed again.
+The ECO's detailed route covers the whole layout. Its first attempt stopped after 11 minutes on a pin without an
+access point (DRT-1231, ``gen_bank[7].u_bank.rec_old_bkt[0]$_SDFF_PN1_/SE``, a net that the ECO had not touched),
+and the second, after the stage had destroyed that net's wires, stopped again after 39 minutes on another net
+(74 router markers left at the end of its second iteration). The ECO stage was therefore taken out of the default
+build, and the miss is listed in ``signoff/pending``.
+
+A Vt swap needs no new routing, so it was tried in OpenSTA with sign-off's parasitics: the port buffer from LVT to
+RVT gives -3.7 ps at FF, and the first flop of the chain as well gives -0.5 ps. It was not applied.
