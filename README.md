@@ -42,8 +42,8 @@ stands in `signoff/pending`. The RTL is frozen (`runs/index.rst`). Every figure 
 | Scan | 12 core chains within 5%, ring and APB chains | 12 x 916 flops, 532 (ring), 51 (APB); shift simulation passes on `9_final.odb` | r10 |
 | Four-state simulation | no control output unknown after reset | passes on the RTL and on `9_final.v` | r10 |
 | Signed-off WNS against post-tree estimate | at most 40 ps worse (`doc/margins.rst`) | +1.4 ps after the tree, +25.4 ps signed off | r10 |
-| Layer RC, each layer | R and C within 5% of extraction | M2 to M6 within 2.4%; M7 C 38.9% off (1.3 mm of wire) | r09, fit from r07 |
-| Layer RC, wire delay | median 5%, 95th percentile 15% | median 21.9%, 95th percentile 46.8% (fails) | r09, fit from r07 |
+| Layer RC, each layer | R and C within 5% of extraction | M2 to M6 within 4.5%; M7 C 36.9% off (1.2 mm of wire) | r10, fit from r07 |
+| Layer RC, wire delay | median 5%, 95th percentile 15% | per net median 22.0%, 95th percentile 47.5% (fails) | r10, fit from r07 |
 
 The design is flat, so timing across a hierarchy of levels does not apply to it. The SDC sets no slew limit on
 clock paths (`set_max_transition -clock_path`), so no clock-tree slew measurement of the project's own is
