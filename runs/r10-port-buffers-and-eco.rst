@@ -19,7 +19,9 @@ IR drop (1.80%), clocks and every other check. Setup slack was +25.4 ps at SS. O
 7.6 ps at FF and by 0.7 ps at SS, in both modes: the new buffer on ``scan_in[9]`` drives the chain's first flop
 straight, and the path was clean at global route with its 5 ps margin. The project's own checks passed on this
 layout (scan chains and shift simulation, four-state simulation of the RTL and of ``9_final.v``, SLVT share 0%,
-stage margin).
+stage margin), and so did the hand-off views. The layer RC correlation failed as in r09: M2 to M6 within 4.5%
+of the extraction, M7's capacitance 36.9% off on 1,182 um of wire, and the per-net wire delay 22.0% off at the
+median and 47.5% at the 95th percentile.
 
 The last miss is fixed by the scripted ECO stage (``flow/eco.tcl``, ``make eco``) on the routed database with
 sign-off's parasitics of each corner:
