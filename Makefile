@@ -138,8 +138,8 @@ $(RUN_DIR)/8_eco.odb: $(RUN_DIR)/eco.sha $(RUN_DIR)/8_route.odb
 # Final views: database, DEF, netlist, SPEF and GDS
 # FINAL_INPUT is the routed database, or the ECO stage's output with
 # FINAL_INPUT=8_eco.odb. The ECO stage is not in the default build yet,
-# because its detailed route on the full layout stopped twice on pin access
-# (DRT-1231) in run r10.
+# because its detailed route of the full layout left 74 spacing markers on
+# clock nets that it had not changed (run r10).
 FINAL_INPUT ?= 8_route.odb
 export FINAL_INPUT
 FINAL_VIEWS := $(RUN_DIR)/9_final.odb $(RUN_DIR)/9_final.def $(RUN_DIR)/9_final.v

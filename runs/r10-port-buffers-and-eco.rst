@@ -37,9 +37,22 @@ sign-off's parasitics of each corner:
 
 The ECO's detailed route covers the whole layout. Its first attempt stopped after 11 minutes on a pin without an
 access point (DRT-1231, ``gen_bank[7].u_bank.rec_old_bkt[0]$_SDFF_PN1_/SE``, a net that the ECO had not touched),
-and the second, after the stage had destroyed that net's wires, stopped again after 39 minutes on another net
-(74 router markers left at the end of its second iteration). The ECO stage was therefore taken out of the default
-build, and the miss is listed in ``signoff/pending``.
+the second, after the stage had destroyed that net's wires, stopped again after 39 minutes on another net, and
+the third ran to the end after 40 more minutes (5,441 s for the three) but left 74 router markers, so the stage
+failed as it should:
+
+.. code-block:: text
+
+   eco: detailed route done in 3 attempts (5441 s)
+   eco: 74 router markers
+   74 x Metal Spacing: 43 on M2, 30 on M1, 1 on M3, between supply rails and clock-tree nets
+   (clknet_*_clk, delaynet_*_ring_clk, clknet_*_u_ring_east.data_clk, clknet_*_apb_clk and others)
+
+Nearly every marker is on a clock-tree net, which carries the tree's non-default rule, against a rail, although
+the ECO touched only 10 nets and no clock net. So the full detailed route of the ECO rerouted wires that it
+should have kept, and the stage needs a route that is limited to the changed nets (or wires of every other net
+kept fixed) before it can be used. The ECO stage was therefore taken out of the default build, and the miss is
+listed in ``signoff/pending``.
 
 A Vt swap needs no new routing, so it was tried in OpenSTA with sign-off's parasitics: the port buffer from LVT to
 RVT gives -3.7 ps at FF, and the first flop of the chain as well gives -0.5 ps. It was not applied.

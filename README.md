@@ -19,8 +19,8 @@ The design is **not signed off**. The latest complete `make signoff` (run r10, f
 with the build of that commit) passed 27 of 28 sign-off checks and every project check it ran, and failed
 `slack` on one endpoint: `scan_in[9]` through its new port buffer to the first flop of its chain misses hold by
 7.6 ps at FF (0.7 ps at SS), in both modes. The scripted ECO stage (`make eco`) repairs that endpoint in its own
-timing view, but its detailed route stopped twice on pin access (DRT-1231) and has not finished, so the miss
-stands in `signoff/pending`. The RTL is frozen (`runs/index.rst`). Every figure below names its run in `runs/`.
+timing view, but its detailed route of the whole layout stopped twice on pin access (DRT-1231) and then left 74
+spacing markers on clock nets that it had not changed, so the miss stands in `signoff/pending`. The RTL is frozen (`runs/index.rst`). Every figure below names its run in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -89,9 +89,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 - Hold at one endpoint (run r10): `scan_in[9]` to `bucket_count[460]$_SDFF_PP0_/SI`, -7.6 ps at FF, row
   `saat_slice:slack:hold/*` in `signoff/pending`. `make eco` (`flow/eco.tcl`) inserts the hold buffers on the
-  routed database and reaches +5.0 ps at FF in its own view, but its full detailed route stopped on a pin without
-  an access point (DRT-1231) on nets it had not touched, twice. The ECO stage is therefore outside the default
-  build (`FINAL_INPUT=8_route.odb`); `make signoff FINAL_INPUT=8_eco.odb` uses it. A Vt swap of the port buffer and
+  routed database and reaches +5.0 ps at FF in its own view, but its full detailed route stopped twice on a pin
+  without an access point (DRT-1231) on nets it had not touched, and the third attempt ended with 74 spacing
+  markers between clock-tree nets and the rails, on nets that the ECO had not changed. The ECO stage is therefore
+  outside the default build (`FINAL_INPUT=8_route.odb`); `make signoff FINAL_INPUT=8_eco.odb` uses it. A Vt swap of the port buffer and
   the flop alone, which needs no new routing, leaves -0.5 ps at FF.
 - The layer RC correlation fails (`doc/layer_rc.rst`, row `layer_rc` in `signoff/pending`). The fitted values
   agree with the extraction per layer except M7, which carries little wire. The wire delay of the pre-route
