@@ -109,7 +109,7 @@ stages that measure them; a dash means that the stage was not reached.
      - 9,758
      - `r09-first-signoff.rst`
    * - r10
-     - sign-off; ECO stage stopped in detailed route
+     - sign-off; ECO route left 74 markers
      - +25.4
      - 0.0
      - -7.6 (FF, 1 endpoint)

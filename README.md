@@ -16,11 +16,12 @@ the same floorplan.
 ## Status
 
 The design is **not signed off**. The latest complete `make signoff` (run r10, flow of commit `6af54c0`, judged
-with the build of that commit) passed 27 of 28 sign-off checks and every project check it ran, and failed
-`slack` on one endpoint: `scan_in[9]` through its new port buffer to the first flop of its chain misses hold by
-7.6 ps at FF (0.7 ps at SS), in both modes. The scripted ECO stage (`make eco`) repairs that endpoint in its own
-timing view, but its detailed route of the whole layout stopped twice on pin access (DRT-1231) and then left 74
-spacing markers on clock nets that it had not changed, so the miss stands in `signoff/pending`. The RTL is frozen (`runs/index.rst`). Every figure below names its run in `runs/`.
+with the build of that commit) passed 27 of 28 sign-off checks and every project check except the layer RC
+correlation, and failed `slack` on one endpoint: `scan_in[9]` through its new port buffer to the first flop of
+its chain misses hold by 7.6 ps at FF (0.7 ps at SS), in both modes. The scripted ECO stage (`make eco`) repairs
+that endpoint in its own timing view, but its detailed route of the whole layout stopped twice on pin access
+(DRT-1231) and then left 74 spacing markers on clock nets that it had not changed, so the miss stands in
+`signoff/pending`. The RTL is frozen (`runs/index.rst`). Every figure below names its run in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
