@@ -92,3 +92,13 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_postings_per_kcycle"
 min = 4000
+
+# Outline at RTL freeze
+# 52% utilization of the frozen design after scan stitching (standard cells 9,248 um2,
+# taps 252 um2, macros 14,348 um2) gives a 3:2 core of 262.28 x 174.86 um, in a die of
+# 266.60 x 179.18 um (47,768 um2) with the 2.16 um pin margin. The bounds allow row and
+# site rounding only.
+[[goal]]
+figure = "die_area_um2"
+min = 47300
+max = 47800
