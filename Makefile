@@ -60,7 +60,7 @@ FORCE:
 floorplan: $(RUN_DIR)/2_floorplan.odb
 
 $(RUN_DIR)/floorplan.sha: FORCE
-	@$(STAMP) $@ "$(TOP)" flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/layer_rc.tcl $(FUNC_SDC)
+	@$(STAMP) $@ "$(TOP)" flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/layer_rc_fitted.tcl $(FUNC_SDC)
 
 $(RUN_DIR)/2_floorplan.odb: $(RUN_DIR)/floorplan.sha $(RUN_DIR)/1_synth.v
 	$(OPENROAD) -log $(LOG_DIR)/2_floorplan.log flow/floorplan.tcl
@@ -78,7 +78,7 @@ $(RUN_DIR)/3_pdn.odb: $(RUN_DIR)/pdn.sha $(RUN_DIR)/2_floorplan.odb
 place: $(RUN_DIR)/4_place.odb
 
 $(RUN_DIR)/place.sha: FORCE
-	@$(STAMP) $@ "" flow/common.tcl flow/place.tcl flow/pins.tcl flow/layer_rc.tcl $(FUNC_SDC)
+	@$(STAMP) $@ "" flow/common.tcl flow/place.tcl flow/pins.tcl flow/layer_rc_fitted.tcl $(FUNC_SDC)
 
 $(RUN_DIR)/4_place.odb: $(RUN_DIR)/place.sha $(RUN_DIR)/3_pdn.odb
 	$(OPENROAD) -log $(LOG_DIR)/4_place.log flow/place.tcl
@@ -90,7 +90,7 @@ export CTS_INPUT
 cts: $(RUN_DIR)/6_cts.odb
 
 $(RUN_DIR)/cts.sha: FORCE
-	@$(STAMP) $@ "$(CTS_INPUT)" flow/common.tcl flow/multi_corner.tcl flow/cts.tcl flow/layer_rc.tcl $(FUNC_SDC)
+	@$(STAMP) $@ "$(CTS_INPUT)" flow/common.tcl flow/multi_corner.tcl flow/cts.tcl flow/layer_rc_fitted.tcl $(FUNC_SDC)
 
 $(RUN_DIR)/6_cts.odb: $(RUN_DIR)/cts.sha $(RUN_DIR)/$(CTS_INPUT)
 	$(TIMED) -o $(LOG_DIR)/6_cts.time $(OPENROAD) -log $(LOG_DIR)/6_cts.log flow/cts.tcl
@@ -99,7 +99,7 @@ $(RUN_DIR)/6_cts.odb: $(RUN_DIR)/cts.sha $(RUN_DIR)/$(CTS_INPUT)
 global_route: $(RUN_DIR)/7_global_route.odb
 
 $(RUN_DIR)/global_route.sha: FORCE
-	@$(STAMP) $@ "" flow/common.tcl flow/multi_corner.tcl flow/global_route.tcl flow/layer_rc.tcl $(FUNC_SDC)
+	@$(STAMP) $@ "" flow/common.tcl flow/multi_corner.tcl flow/global_route.tcl flow/layer_rc_fitted.tcl $(FUNC_SDC)
 
 $(RUN_DIR)/7_global_route.odb: $(RUN_DIR)/global_route.sha $(RUN_DIR)/6_cts.odb
 	$(TIMED) -o $(LOG_DIR)/7_global_route.time $(OPENROAD) -log $(LOG_DIR)/7_global_route.log flow/global_route.tcl
@@ -109,7 +109,7 @@ ROUTE_THREADS ?= 8
 route: $(RUN_DIR)/8_route.odb
 
 $(RUN_DIR)/route.sha: FORCE
-	@$(STAMP) $@ "$(ROUTE_THREADS)" flow/common.tcl flow/multi_corner.tcl flow/route.tcl flow/layer_rc.tcl $(FUNC_SDC)
+	@$(STAMP) $@ "$(ROUTE_THREADS)" flow/common.tcl flow/multi_corner.tcl flow/route.tcl flow/layer_rc_fitted.tcl $(FUNC_SDC)
 
 $(RUN_DIR)/8_route.odb: $(RUN_DIR)/route.sha $(RUN_DIR)/7_global_route.odb
 	THREADS=$(ROUTE_THREADS) $(TIMED) -o $(LOG_DIR)/8_route.time \
@@ -129,7 +129,7 @@ eco: $(RUN_DIR)/8_eco.odb
 
 $(RUN_DIR)/eco.sha: FORCE
 	@$(STAMP) $@ "$(ECO_SPEF_SS) $(ECO_SPEF_FF) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS)" \
-	  flow/common.tcl flow/multi_corner.tcl flow/eco.tcl flow/layer_rc.tcl $(FUNC_SDC)
+	  flow/common.tcl flow/multi_corner.tcl flow/eco.tcl flow/layer_rc_fitted.tcl $(FUNC_SDC)
 
 $(RUN_DIR)/8_eco.odb: $(RUN_DIR)/eco.sha $(RUN_DIR)/8_route.odb
 	@mkdir -p $(LOG_DIR)
@@ -146,7 +146,7 @@ FINAL_VIEWS := $(RUN_DIR)/9_final.odb $(RUN_DIR)/9_final.def $(RUN_DIR)/9_final.
 final: $(RUN_DIR)/9_final.gds
 
 $(RUN_DIR)/final.sha: FORCE
-	@$(STAMP) $@ "$(FINAL_INPUT)" flow/common.tcl flow/multi_corner.tcl flow/finish.tcl flow/layer_rc.tcl $(FUNC_SDC)
+	@$(STAMP) $@ "$(FINAL_INPUT)" flow/common.tcl flow/multi_corner.tcl flow/finish.tcl flow/layer_rc_fitted.tcl $(FUNC_SDC)
 
 $(RUN_DIR)/9_final.odb: $(RUN_DIR)/final.sha $(RUN_DIR)/$(FINAL_INPUT)
 	$(TIMED) -o $(LOG_DIR)/9_final.time $(OPENROAD) -log $(LOG_DIR)/9_final.log flow/finish.tcl
@@ -162,35 +162,66 @@ $(RUN_DIR)/9_final.gds: $(RUN_DIR)/9_final.odb flow/stream_gds.py
 	  -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd top=$(TOP) -rd allow_empty='fakeram.*' \
 	  -rd out=$@ 2>&1 | tee $(LOG_DIR)/9_stream.log
 
-# Hand-off views: LEF abstract, a timing model for each corner, SDC for each mode
-# Each corner and each mode is written in an OpenROAD session of its own.
+# Hand-off views
+# The views folder holds the layout, LEF abstract, netlist, a timing model and
+# SPEF for each corner, and the SDC of each mode. Each corner and each mode is
+# written in an OpenROAD session of its own, and 'make views' checks the views
+# against each other and the final database.
 VIEW_DIR := $(RUN_DIR)/views
-VIEWS = $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)_ss.lib $(VIEW_DIR)/$(TOP)_ff.lib \
-  $(VIEW_DIR)/$(TOP)_func.sdc $(VIEW_DIR)/$(TOP)_shift.sdc
+MODEL_DIR := $(RUN_DIR)/models
+VIEW_LIBS = $(VIEW_DIR)/$(TOP)_ss.lib $(VIEW_DIR)/$(TOP)_ff.lib
+VIEW_MODELS = $(MODEL_DIR)/$(TOP)_ss.lib $(MODEL_DIR)/$(TOP)_ff.lib
+VIEW_SDCS = $(VIEW_DIR)/$(TOP)_func.sdc $(VIEW_DIR)/$(TOP)_shift.sdc
+VIEWS = $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_LIBS) \
+  $(VIEW_DIR)/$(TOP)_ss.spef $(VIEW_DIR)/$(TOP)_ff.spef $(VIEW_SDCS)
+VIEW_CHECK = CHECK_ODB=$(RUN_DIR)/9_final.odb CHECK_LEF=$(VIEW_DIR)/$(TOP).lef \
+  CHECK_LIB="$(VIEW_LIBS)" CHECK_MODEL="$(VIEW_MODELS)" CHECK_NETLIST=$(VIEW_DIR)/$(TOP).v CHECK_SDC="$(VIEW_SDCS)"
 export SHIFT_SDC
 .PHONY: views views-faults
-views: $(VIEWS)
+views: $(VIEWS) $(VIEW_MODELS)
+	@mkdir -p $(LOG_DIR)
+	$(VIEW_CHECK) CHECK_REPORT=$(RUN_DIR)/reports/views_check.txt \
+	  $(TIMED) -o $(LOG_DIR)/views_check.time $(OPENROAD) -log $(LOG_DIR)/views_check.log scripts/check_views.tcl
 
 $(RUN_DIR)/views.sha: FORCE
-	@$(STAMP) $@ "" flow/common.tcl flow/views.tcl scripts/check_views.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	@$(STAMP) $@ "" flow/common.tcl flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 $(RUN_DIR)/9_final_%.spef: $(RUN_DIR)/9_final.odb ;
+$(RUN_DIR)/9_final.v: $(RUN_DIR)/9_final.odb ;
+
+# Link the flow's layout, netlist and parasitics
+# Hard links keep one copy of the large files on disk.
+$(VIEW_DIR)/$(TOP).gds: $(RUN_DIR)/9_final.gds
+	@mkdir -p $(VIEW_DIR)
+	ln -f $< $@
+
+$(VIEW_DIR)/$(TOP).v: $(RUN_DIR)/9_final.v
+	@mkdir -p $(VIEW_DIR)
+	ln -f $< $@
+
+$(VIEW_DIR)/$(TOP)_%.spef: $(RUN_DIR)/9_final_%.spef
+	@mkdir -p $(VIEW_DIR)
+	ln -f $< $@
 
 $(VIEW_DIR)/$(TOP).lef: $(RUN_DIR)/views.sha $(RUN_DIR)/9_final.odb
 	@mkdir -p $(LOG_DIR)
 	VIEW_CORNER= VIEW_MODE= $(TIMED) -o $(LOG_DIR)/views_lef.time $(OPENROAD) -log $(LOG_DIR)/views_lef.log flow/views.tcl
 
-$(VIEW_DIR)/$(TOP)_%.lib: $(RUN_DIR)/views.sha $(RUN_DIR)/9_final.odb $(RUN_DIR)/9_final_%.spef
+# Write the timing model, then give it pg_pin supplies
+$(MODEL_DIR)/$(TOP)_%.lib: $(RUN_DIR)/views.sha $(RUN_DIR)/9_final.odb $(RUN_DIR)/9_final_%.spef
 	@mkdir -p $(LOG_DIR)
 	VIEW_CORNER=$* VIEW_MODE= $(TIMED) -o $(LOG_DIR)/views_$*.time $(OPENROAD) -log $(LOG_DIR)/views_$*.log flow/views.tcl
+
+$(VIEW_DIR)/$(TOP)_%.lib: $(MODEL_DIR)/$(TOP)_%.lib flow/liberty_pg_pins.py
+	python3 flow/liberty_pg_pins.py $< $@ | tee $(LOG_DIR)/views_$*_pg_pins.log
 
 $(VIEW_DIR)/$(TOP)_%.sdc: $(RUN_DIR)/views.sha $(RUN_DIR)/9_final.odb $(RUN_DIR)/9_final_ss.spef $(RUN_DIR)/9_final_ff.spef
 	@mkdir -p $(LOG_DIR)
 	VIEW_CORNER= VIEW_MODE=$* $(TIMED) -o $(LOG_DIR)/views_$*.time $(OPENROAD) -log $(LOG_DIR)/views_$*.log flow/views.tcl
 
 # The view check is seen to fail on broken copies of the views
-views-faults: $(VIEWS)
-	RUN_DIR=$(RUN_DIR) THREADS=$(THREADS) tests/views/run_check_faults.sh $(RUN_DIR)/9_final.odb
+views-faults: $(VIEWS) $(VIEW_MODELS)
+	RUN_DIR=$(RUN_DIR) VIEW_DIR=$(VIEW_DIR) MODEL_DIR=$(MODEL_DIR) THREADS=$(THREADS) tests/views/run_check_faults.sh
 
 # Sign-off
 # OWN_CHECKS lists the project's own make targets that run after the build,
@@ -211,7 +242,7 @@ signoff: $(RUN_DIR)/9_final.gds
 scan: $(RUN_DIR)/5_scan.odb
 
 $(RUN_DIR)/scan.sha: FORCE
-	@$(STAMP) $@ "" flow/common.tcl flow/scan_stitch.tcl flow/layer_rc.tcl scripts/check_scan.tcl $(FUNC_SDC)
+	@$(STAMP) $@ "" flow/common.tcl flow/scan_stitch.tcl flow/layer_rc_fitted.tcl scripts/check_scan.tcl $(FUNC_SDC)
 
 $(RUN_DIR)/5_scan.odb: $(RUN_DIR)/scan.sha $(RUN_DIR)/4_place.odb
 	$(OPENROAD) -log $(LOG_DIR)/5_scan.log flow/scan_stitch.tcl
@@ -281,9 +312,13 @@ rc-correlation-bad: $(RC_ODB) $(RC_SPEF)
 	  $(OPENROAD) -log $(LOG_DIR)/rc_correlation_bad.log scripts/check_rc_correlation.tcl
 	grep -q '^  M4 off the extraction' $(RUN_DIR)/reports/rc_correlation_bad.txt
 
-# Placed design check
+# Placed design check, and the check on broken copies of the placed design
+.PHONY: check-faults
 check: $(RUN_DIR)/4_place.odb
 	CHECK_ODB=$< $(OPENROAD) -log $(LOG_DIR)/check_placed.log scripts/check_placed.tcl
+
+check-faults: $(RUN_DIR)/4_place.odb
+	tests/placed/run_check_faults.sh $<
 
 # Layout picture of the placed design
 # KLayout draws the placed DEF with the kit's LEF abstracts.

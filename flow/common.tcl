@@ -25,7 +25,7 @@ proc load_libraries {} {
 
 proc set_routing_and_rc {} {
   set_routing_layers -signal [join $::platform_signal_layers -] -clock [join $::platform_clock_layers -]
-  source [file join [file dirname [info script]] layer_rc.tcl]
+  source [file join [file dirname [info script]] layer_rc_fitted.tcl]
 }
 
 # Apply the one don't-use list

@@ -9,61 +9,6 @@ set_clock_wire_rc
 apply_dont_use
 release_scan_enable
 
-# Move each reset synchroniser next to its port
-# The reset's input delay counts from the mean register clock arrival, and
-# its max delay ignores latency only at capture, so on ring_rst_n the wire
-# from the port to the first stage has about 110 ps at SS. The flops of the
-# synchroniser instance found from the port, the cells on the paths from the
-# port (the test-mode bypass too) and the bypass gates' fan-in back to the
-# synchroniser are moved to the port and legalized. Left apart, the bypass
-# gates sent the synchronised reset across the die and back.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-foreach port {rst_n ring_rst_n apb_rst_n} {
-  lassign [[$block findBTerm $port] getFirstPinLocation] ok x y
-  set x [expr {min(max($x, [$core xMin] + 2000), [$core xMax] - 2000)}]
-  set y [expr {min(max($y, [$core yMin] + 2000), [$core yMax] - 2000)}]
-  set moved {}
-  foreach end [get_fanout -from [get_ports $port] -endpoints_only -flat] {
-    if {[get_property $end is_register_clock]} continue
-    set path [find_timing_paths -from [get_ports $port] -to $end -path_delay max]
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port]} continue
-      lappend moved [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    }
-    if {[[[sta::sta_to_db_inst [get_cells -of_objects $end]] getMaster] isSequential]} {
-      set register [get_full_name [get_cells -of_objects $end]]
-      set scope [string range $register 0 [string last . $register]]
-      foreach inst [$block getInsts] {
-        if {[string first $scope [$inst getName]] == 0 && [[$inst getMaster] isSequential]} {
-          lappend moved $inst
-        }
-      }
-    }
-  }
-  set gates {}
-  foreach inst [lsort -unique $moved] {
-    if {![[$inst getMaster] isSequential]} { lappend gates $inst }
-  }
-  foreach inst $gates {
-    set inputs [get_pins -of_objects [sta::find_instance [$inst getName]] -filter "direction == input"]
-    foreach cell [get_fanin -to $inputs -flat -only_cells] {
-      set fanin [sta::sta_to_db_inst $cell]
-      if {$fanin ne "NULL"} { lappend moved $fanin }
-    }
-  }
-  set moved [lsort -unique $moved]
-  if {[llength $moved] > 40} {
-    fail "cts: $port reaches [llength $moved] cells through its synchroniser and bypass"
-  }
-  foreach inst $moved {
-    $inst setLocation $x $y
-  }
-  puts "cts: [llength $moved] cells of the $port synchroniser moved to its port"
-}
-detailed_placement
-
 # Take the macros off the clock
 # The tree builder would put them on a macro tree of their own, clocked well
 # apart from their registers. They are hung on the register tree below.
@@ -291,6 +236,7 @@ set_propagated_clock [all_clocks]
 release_scan_enable
 time_reset_hold
 estimate_parasitics -placement
+read_port_budgets
 report_stage cts_taps [list macro_lead_ff_ps [report_macro_lead cts_taps]]
 
 # Repair setup, then hold with margin

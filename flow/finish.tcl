@@ -58,6 +58,7 @@ foreach corner {ss ff} {
   write_spef $::run_dir/9_final_$corner.spef
   read_spef -corner $corner $::run_dir/9_final_$corner.spef
 }
+read_port_budgets
 
 # Report the final timing, clock tree and power
 report_stage final [list macro_lead_ff_ps [report_macro_lead final]]

@@ -17,10 +17,21 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height 0.270
 set site_width 0.054
-set tap_master [[ord::get_db] findMaster $::platform_tap_cell]
-set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
 
-# Measure cell and macro area with scan flops
+# Size the core from the frozen post-scan area
+# Standard cells, taps and macros of the stitched design at RTL freeze
+# (runs/index.rst) make 52% of the core after placement and before the
+# clock tree. The core is 3:2, long side east-west, rounded to whole sites
+# and rows.
+set frozen_cell_area 9248.0
+set frozen_tap_area 252.0
+set frozen_macro_area 14348.0
+set target_util 0.52
+set core_area [expr {($frozen_cell_area + $frozen_tap_area + $frozen_macro_area) / $target_util}]
+set core_width [expr {round(sqrt(1.5 * $core_area) / $site_width) * $site_width}]
+set core_height [expr {round($core_width / 1.5 / $row_height) * $row_height}]
+
+# Measure the netlist against the frozen figures
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -32,36 +43,23 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-
-# Size the core for the target utilization
-# Utilization counts cells, taps and macros over the core after placement and
-# before the clock tree. Placement adds about 8% to the scan netlist's cell area
-# in repair_design buffering and resizing. Taps come every 25 um in each row,
-# plus two end caps per row and two more per row segment cut by a macro.
-set target_util 0.52
-set growth 1.08
-set core_area [expr {($cell_area * $growth + $macro_area) / $target_util}]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_width [expr {sqrt(1.5 * $core_area)}]
-  set core_height [expr {$core_width / 1.5}]
-  set rows [expr {int($core_height / $row_height)}]
-  set macro_rows [expr {int(84.0 / $row_height) * 4 + int(46.8 / $row_height) * 2}]
-  set taps [expr {$rows * (ceil($core_width / 25.0) + 2) + $macro_rows * 2}]
-  set core_area [expr {($cell_area * $growth + $taps * $tap_area + $macro_area) / $target_util}]
+if {abs($macro_area - $frozen_macro_area) > 1.0} {
+  fail "floorplan: macro area [format %.1f $macro_area] um2 is not the frozen $frozen_macro_area um2"
 }
 
-# Keep room for the macro bands
-# Four mirrored pairs need 4 x (2 x 16.72 + 15) um plus three gaps of 14 um,
-# and the height takes the north band, the accumulators, a 14 um gap and the
-# candidate macros.
+# Derive the macro bands
+# Four mirrored pairs and five gaps of at least 14 um span the core's width,
+# because a row segment under 14 um beside a macro gets no tap. The channel
+# inside each pair takes what is left, up to 15 um. The height takes the
+# north band, the accumulators, a 14 um gap and the candidate macros.
 set north_depth 15.0
-set channel 15.0
+set min_gap 14.0
+set channel [expr {min(15.0, floor(($core_width - 5 * $min_gap - 8 * 16.72) / 4 / $site_width) * $site_width)}]
 set pair_width [expr {2 * 16.72 + $channel}]
-set min_width [expr {4 * $pair_width + 3 * 14.0}]
 set min_height [expr {$north_depth + 84.0 + 14.0 + 46.8}]
-set core_width [expr {max($core_width, $min_width, 1.5 * $min_height)}]
-set core_width [expr {ceil($core_width / $site_width / 2) * 2 * $site_width}]
-set core_height [expr {ceil($core_width / 1.5 / $row_height) * $row_height}]
+if {$channel < 12.0 || $core_height < $min_height} {
+  fail "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um leaves no room for the macro bands"
+}
 
 # Create the die with a margin for the pins
 set margin [expr {8 * $row_height}]
@@ -71,9 +69,10 @@ initialize_floorplan -site $::platform_site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $::platform_tracks
-puts [format "floorplan: core %.2f x %.2f um, cells %.0f um2 with scan, macros %.0f um2, estimated utilization %.1f%%" \
-  $core_width $core_height $cell_area $macro_area \
-  [expr {100 * ($cell_area * $growth + $taps * $tap_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um (%.0f um2), channel %.2f um" \
+  $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}] $channel]
+puts [format "floorplan: netlist cells %.0f um2 with scan (frozen after stitching %.0f um2), macros %.0f um2" \
+  $cell_area $frozen_cell_area $macro_area]
 
 # Find the macros
 set accumulators {}
@@ -92,22 +91,14 @@ if {[llength $accumulators] != 8 || [llength $candidates] != 2} {
 
 # Place the accumulator pairs in the middle band
 # Pins are on the macro's west edge, so the west macro of each pair is
-# mirrored (MY) and both face the channel between them. When five equal gaps
-# would be under 14 um, the end pairs go flush with the core edge.
+# mirrored (MY) and both face the channel between them.
 set left $margin
 set bottom $margin
 set band_y [expr {$bottom + $core_height - $north_depth - 84.0}]
 set band_y [expr {floor(($band_y - $bottom) / $row_height) * $row_height + $bottom}]
-set spare [expr {$core_width - 4 * $pair_width}]
-if {$spare / 5 >= 14.0} {
-  set edge_gap [expr {$spare / 5}]
-  set gap $edge_gap
-} else {
-  set edge_gap 0.0
-  set gap [expr {$spare / 3}]
-}
+set gap [expr {($core_width - 4 * $pair_width) / 5}]
 for {set pair 0} {$pair < 4} {incr pair} {
-  set x [expr {$left + $edge_gap + $pair * ($pair_width + $gap)}]
+  set x [expr {$left + $gap + $pair * ($pair_width + $gap)}]
   place_macro -macro_name [lindex $accumulators [expr {2 * $pair}]] -location [list $x $band_y] -orientation MY
   place_macro -macro_name [lindex $accumulators [expr {2 * $pair + 1}]] \
     -location [list [expr {$x + 16.72 + $channel}] $band_y] -orientation R0
@@ -129,9 +120,8 @@ tapcell -distance 25 -tapcell_master $::platform_tap_cell -endcap_master $::plat
   -halo_width_x 2 -halo_width_y 2
 connect_supplies
 
-# Place pins
+# Place every pin by the pin plan
 source [file join [file dirname [info script]] pins.tcl]
-place_pins -hor_layers M6 -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance 2 -random
 
 check_slvt floorplan
 report_design_area

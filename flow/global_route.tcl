@@ -29,6 +29,7 @@ proc route_or_fail {args} {
 pin_access
 route_or_fail -congestion_iterations 100 -congestion_report_file $::report_dir/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_port_budgets
 report_stage grt_initial [list macro_lead_ff_ps [report_macro_lead grt_initial]]
 
 # Repair on global-route parasitics
@@ -64,6 +65,7 @@ connect_supplies
 # Report against the functional mode
 hold_scan_enable
 estimate_parasitics -global_routing
+read_port_budgets
 check_constrained grt
 report_stage grt [list macro_lead_ff_ps [report_macro_lead grt]]
 

@@ -34,6 +34,53 @@ proc time_reset_hold {} {
   unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n apb_rst_n}]
 }
 
+# Read the port budgets again on the current parasitics
+# Each budget counts from the register whose clock arrival is nearest the
+# mean (at_mean_arrival), which sign-off picks after reading its SPEF. Read
+# with the rest of the constraints before any parasitics exist, the budgets
+# count from another register, whose arrival can be 10 ps off the mean once
+# wires are estimated. A hold margin, when given, lowers every -min input
+# delay for hold repair, because port paths drift more than register paths
+# between the estimates and sign-off (doc/margins.rst).
+proc read_port_budgets {{hold_margin_ps 0}} {
+  set file [lsearch -inline $::env(FUNC_SDC) */func/ports.sdc]
+  if {$file eq ""} {
+    fail "port budgets: no func/ports.sdc in FUNC_SDC"
+  }
+  rename ::set_input_delay ::flow_set_input_delay
+  proc ::set_input_delay {args} [string map [list MARGIN $hold_margin_ps] {
+    set valued {-clock -reference_pin}
+    set minimum 0
+    set positional -1
+    for {set i 0} {$i < [llength $args]} {incr i} {
+      set arg [lindex $args $i]
+      if {$arg in $valued} {
+        incr i
+      } elseif {$arg eq "-min"} {
+        set minimum 1
+      } elseif {[string index $arg 0] ne "-" && $positional < 0} {
+        set positional $i
+      }
+    }
+    if {$minimum && $positional >= 0} {
+      lset args $positional [expr {[lindex $args $positional] - MARGIN}]
+    }
+    ::flow_set_input_delay {*}$args
+  }]
+  array unset ::clock_arrival::chosen
+  set failed [catch {read_sdc $file} message]
+  rename ::set_input_delay {}
+  rename ::flow_set_input_delay ::set_input_delay
+  if {$failed} {
+    fail "port budgets: $message"
+  }
+  set references {}
+  foreach name [lsort [array names ::clock_arrival::chosen]] {
+    lappend references [lindex [split $name ,] 1]
+  }
+  puts "port budgets: read again, hold margin $hold_margin_ps ps, from $references"
+}
+
 # Release and hold test_mode around repair_design
 # Under case analysis its net counts as constant and gets no buffers, yet it
 # reaches the reset bypass gates at the ports.

@@ -9,13 +9,119 @@ apply_dont_use
 check_constrained place_start
 release_scan_enable
 
-# Place cells once to find pin sides, then place pins
-global_placement -skip_io -density 0.60
-source [file join [file dirname [info script]] pins.tcl]
-place_pins -hor_layers M6 -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance 2
+# Fix each reset synchroniser at its port
+# The reset's input delay counts from the mean register clock arrival, and
+# its max delay ignores latency only at capture, so on ring_rst_n the wire
+# from the port to the first stage has about 110 ps at SS. The flops of the
+# synchroniser instance found from the port, the cells on the paths from the
+# port (the test-mode bypass too) and the bypass gates' fan-in back to the
+# synchroniser are placed on free sites in the rows nearest the port and
+# fixed for global placement, which then places the rest around them. They
+# are released afterwards, so that legalization can make room when repair
+# resizes one. Left apart, the bypass gates sent the synchronised reset
+# across the die and back.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set occupied {}
+set ::port_fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+proc site_is_free {occupied y x0 x1} {
+  if {![dict exists $occupied $y]} { return 1 }
+  foreach span [dict get $occupied $y] {
+    if {$x0 < [lindex $span 1] && [lindex $span 0] < $x1} { return 0 }
+  }
+  return 1
+}
+foreach port {rst_n ring_rst_n apb_rst_n} {
+  set moved {}
+  foreach end [get_fanout -from [get_ports $port] -endpoints_only -flat] {
+    if {[get_property $end is_register_clock]} continue
+    set path [find_timing_paths -from [get_ports $port] -to $end -path_delay max]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      lappend moved [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    }
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $end]] getMaster] isSequential]} {
+      set register [get_full_name [get_cells -of_objects $end]]
+      set scope [string range $register 0 [string last . $register]]
+      foreach inst [$block getInsts] {
+        if {[string first $scope [$inst getName]] == 0 && [[$inst getMaster] isSequential]} {
+          lappend moved $inst
+        }
+      }
+    }
+  }
+  set gates {}
+  foreach inst [lsort -unique $moved] {
+    if {![[$inst getMaster] isSequential]} { lappend gates $inst }
+  }
+  foreach inst $gates {
+    set inputs [get_pins -of_objects [sta::find_instance [$inst getName]] -filter "direction == input"]
+    foreach cell [get_fanin -to $inputs -flat -only_cells] {
+      set fanin [sta::sta_to_db_inst $cell]
+      if {$fanin ne "NULL"} { lappend moved $fanin }
+    }
+  }
+  set moved [lsort -unique $moved]
+  if {[llength $moved] > 40} {
+    fail "place: $port reaches [llength $moved] cells through its synchroniser and bypass"
+  }
+
+  # Rank the rows by distance from the port, inside the core
+  lassign [[$block findBTerm $port] getFirstPinLocation] ok port_x port_y
+  set x [expr {min(max($port_x, [$core xMin] + 1000), [$core xMax] - 1000)}]
+  set y [expr {min(max($port_y, [$core yMin]), [$core yMax])}]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > $x + 8000 || [$box xMax] < $x - 8000} continue
+    lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}] $row]
+  }
+  set rows [lsort -integer -index 0 $rows]
+
+  # Put each cell on the nearest free sites and fix it
+  foreach inst $moved {
+    set width [[$inst getMaster] getWidth]
+    set done 0
+    foreach entry $rows {
+      set row [lindex $entry 1]
+      set box [$row getBBox]
+      set site [[$row getSite] getWidth]
+      set start [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+      for {set step 0} {$step < 200 && !$done} {incr step} {
+        foreach sign {1 -1} {
+          set left [expr {$start + $sign * $step * $site}]
+          if {$left < [$box xMin] || $left + $width > [$box xMax]} continue
+          if {![site_is_free $occupied [$box yMin] $left [expr {$left + $width}]]} continue
+          $inst setOrient [$row getOrient]
+          $inst setLocation $left [$box yMin]
+          $inst setPlacementStatus FIRM
+          dict lappend occupied [$box yMin] [list $left [expr {$left + $width}]]
+          set done 1
+          break
+        }
+      }
+      if {$done} break
+    }
+    if {!$done} {
+      fail "place: no free site near $port for [$inst getName]"
+    }
+    lappend ::port_fixed $inst
+  }
+  puts "place: [llength $moved] cells of the $port synchroniser fixed at its port"
+}
 
 # Place for timing
 global_placement -timing_driven -density 0.60
+foreach inst $::port_fixed {
+  $inst setPlacementStatus PLACED
+}
 
 # Buffer the ports
 # Each input that switches gets its own buffer beside the pin, so that the

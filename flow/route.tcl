@@ -45,4 +45,5 @@ write_spef $::run_dir/8_route.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $::run_dir/8_route.spef
 }
+read_port_budgets
 report_stage route [list router_markers $markers macro_lead_ff_ps [report_macro_lead route]]

@@ -38,6 +38,24 @@ set ratio [expr {$core_width / $core_height}]
 check outline [expr {abs($ratio - 1.5) <= 0.015 && $core_width > $core_height}] \
   [format "core %.2f x %.2f um, ratio %.3f, long side east-west" $core_width $core_height $ratio]
 
+# Check the die against the outline goal of the limits
+set limits_file [file join [file dirname [info script]] .. signoff saat_slice.limits.toml]
+set goal {}
+if {![catch {open $limits_file r} in]} {
+  set text [read $in]
+  close $in
+  regexp {figure = "die_area_um2"\s+min = ([0-9.]+)\s+max = ([0-9.]+)} $text -> goal_min goal_max
+  if {[info exists goal_max]} { set goal [list $goal_min $goal_max] }
+}
+set die_area [expr {[$die dx] * double([$die dy]) / ($dbu * $dbu)}]
+if {![llength $goal]} {
+  check die_area 0 "no die_area_um2 goal with min and max in $limits_file"
+} else {
+  check die_area [expr {$die_area >= [lindex $goal 0] && $die_area <= [lindex $goal 1]}] \
+    [format "die %.2f x %.2f um, %.0f um2 (goal %s to %s)" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] \
+      $die_area {*}$goal]
+}
+
 # Measure utilization: cells, taps and macros over the core
 set cell_area 0.0
 set macro_area 0.0
@@ -165,6 +183,59 @@ foreach bterm [$block getBTerms] {
 }
 check pin_sides [expr {[llength $wrong] == 0 && $counted == $signal_ports}] \
   "$counted ports checked[expr {[llength $wrong] ? ", [llength $wrong] wrong, first: [lindex $wrong 0]" : ""}]"
+
+# Check the pin order
+# Ring bit i sits at the same y on both edges, rising south to north in the
+# order valid, tag, data. Postings rise west to east on the north edge and
+# results on the south edge, each in bit order.
+proc pin_center {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} { return {} }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc bus_names {bases} {
+  set names {}
+  foreach base $bases {
+    set bits {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set name [$bterm getName]
+      if {$name eq $base} {
+        lappend bits [list -1 $name]
+      } elseif {[string first "$base\[" $name] == 0 && [regexp {\[([0-9]+)\]$} $name -> index]} {
+        lappend bits [list $index $name]
+      }
+    }
+    foreach bit [lsort -integer -index 0 $bits] { lappend names [lindex $bit 1] }
+  }
+  return $names
+}
+proc check_order {label names axis} {
+  set previous {}
+  set bad {}
+  foreach name $names {
+    set center [pin_center $name]
+    if {![llength $center]} { lappend bad "$name missing"; continue }
+    set value [lindex $center [expr {$axis eq "x" ? 0 : 1}]]
+    if {$previous ne "" && $value <= $previous} { lappend bad "$name out of order" }
+    set previous $value
+  }
+  check $label [expr {[llength $names] > 0 && [llength $bad] == 0}] \
+    "[llength $names] pins[expr {[llength $bad] ? ", [llength $bad] wrong, first: [lindex $bad 0]" : " in bit order"}]"
+}
+set ring_in [bus_names {ring_in_valid ring_in_tag ring_in_data}]
+set ring_out [bus_names {ring_out_valid ring_out_tag ring_out_data}]
+set unpaired {}
+foreach in_name $ring_in out_name $ring_out {
+  set a [pin_center $in_name]
+  set b [pin_center $out_name]
+  if {![llength $a] || ![llength $b] || [lindex $a 1] != [lindex $b 1]} { lappend unpaired "$in_name/$out_name" }
+}
+check ring_pairs [expr {[llength $ring_in] == 265 && [llength $ring_out] == 265 && [llength $unpaired] == 0}] \
+  "[llength $ring_in] in, [llength $ring_out] out[expr {[llength $unpaired] ? ", [llength $unpaired] pairs at different y, first [lindex $unpaired 0]" : ", every pair at one y"}]"
+check_order ring_order $ring_in y
+check_order posting_order [bus_names {post_valid post_ready post_header post_last post_keep post_data}] x
+check_order result_order [bus_names {result_valid result_ready result_last result_data}] x
 
 # Check the clock pin is in the middle of the north edge
 set clk_pin [lindex [[$block findBTerm clk] getBPins] 0]
