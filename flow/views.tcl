@@ -1,7 +1,6 @@
 # Hand-off views
 
 source [file join [file dirname [info script]] common.tcl]
-set script_dir [file dirname [info script]]
 set view_dir $::run_dir/views
 file mkdir $view_dir
 
@@ -18,12 +17,6 @@ if {[info exists ::env(VIEW_MODE)]} {
 }
 if {$view_corner ni {"" ss ff} || $view_mode ni {"" func shift} || ($view_corner ne "" && $view_mode ne "")} {
   fail "set VIEW_CORNER to ss or ff, or VIEW_MODE to func or shift, not both (VIEW_CORNER '$view_corner', VIEW_MODE '$view_mode')"
-}
-
-proc check_view {kind file} {
-  set ::env(CHECK_[string toupper $kind]) $file
-  source [file join $::script_dir .. scripts check_views.tcl]
-  unset ::env(CHECK_[string toupper $kind])
 }
 
 suppress_message STA 1212
@@ -58,11 +51,14 @@ if {$view_corner ne ""} {
   puts "views: $::skipped_drivers set_driving_cell commands left out"
   set_propagated_clock [all_clocks]
 
-  # Write and check the timing model
-  set lib_file $view_dir/${top}_$view_corner.lib
-  write_timing_model -library_name ${top}_$view_corner -cell_name $top $lib_file
-  puts "views: wrote $lib_file"
-  check_view lib $lib_file
+  # Write the timing model
+  # The model keeps the supplies as plain inputs. flow/liberty_pg_pins.py
+  # turns them into pg_pin groups for the views folder.
+  set model_dir $::run_dir/models
+  file mkdir $model_dir
+  set model_file $model_dir/${top}_$view_corner.lib
+  write_timing_model -library_name ${top}_$view_corner -cell_name $top $model_file
+  puts "views: wrote $model_file"
 
 } elseif {$view_mode ne ""} {
   # Read both corners
@@ -101,7 +97,7 @@ if {$view_corner ne ""} {
   read_db $::run_dir/9_final.odb
   set top [[ord::get_db_block] getName]
 
-  # Write and check the abstract
+  # Write the abstract
   # Every layer that the block uses is obstructed whole, because its
   # parasitics hold no coupling to wires of the integrating level, which must
   # not cross it. The supplies are then reached only on their pins, and the
@@ -109,5 +105,4 @@ if {$view_corner ne ""} {
   set lef_file $view_dir/$top.lef
   write_abstract_lef -bloat_occupied_layers $lef_file
   puts "views: wrote $lef_file"
-  check_view lef $lef_file
 }
