@@ -280,6 +280,43 @@ foreach inst [concat {*}[dict values $flops]] {
 unset_case_analysis $reset_pins
 puts "scan stitch: [dict size $reset_flops] flops are known after reset"
 
+# Give every chain a flop with a reset
+# A core chain cut from a stripe of datapath registers can hold none. It then
+# takes the reset flop of another chain of its domain nearest to its own
+# middle, from a chain that keeps at least one more.
+proc chain_reset_flops {insts} {
+  global reset_flops first_stages
+  return [lmap inst $insts {expr {[dict exists $reset_flops $inst] && ![dict exists $first_stages $inst] &&
+    $inst ni [dict values $first_stages] ? $inst : [continue]}}]
+}
+foreach chain [dict get $domains clk] {
+  if {[llength [chain_reset_flops [dict get $members $chain]]]} continue
+  set xs [lmap inst [dict get $members $chain] {lindex [dict get $position $inst] 0}]
+  set ys [lmap inst [dict get $members $chain] {lindex [dict get $position $inst] 1}]
+  set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+  set best ""
+  foreach other [dict get $domains clk] {
+    if {$other == $chain} continue
+    set candidates [chain_reset_flops [dict get $members $other]]
+    if {[llength $candidates] < 2} continue
+    foreach inst $candidates {
+      lassign [dict get $position $inst] x y
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $inst $other]
+      }
+    }
+  }
+  if {$best eq ""} {
+    fail "scan stitch: no reset flop to lend to chain $chain"
+  }
+  lassign $best distance inst other
+  dict set members $other [lsearch -all -inline -not -exact [dict get $members $other] $inst]
+  dict lappend members $chain $inst
+  puts "scan stitch: chain $chain takes [$inst getName] from chain $other, [format %.1f [expr {$distance / 1000.0}]] um from its middle"
+}
+
 # End a chain on a flop with a reset
 # The last flop drives scan_out in the functional mode as well, so the port is
 # known after reset only if that flop is reset. The reset flop nearest the
