@@ -241,10 +241,12 @@ report_stage cts_taps [list macro_lead_ff_ps [report_macro_lead cts_taps]]
 
 # Repair setup, then hold with margin
 # The 10 ps hold margin covers the change in clock skew and short-net delay
-# between placement estimates and routed extraction. It is cut to 5 ps at
-# global route.
+# between placement estimates and routed extraction, and paths from input
+# ports take 10 ps more (doc/margins.rst). Global route repairs again.
 repair_timing -setup -repair_tns 100
+read_port_budgets 10
 repair_timing -hold -hold_margin 10
+read_port_budgets
 
 # Legalize and connect supplies
 detailed_placement
