@@ -284,6 +284,24 @@ slvt-final: $(RUN_DIR)/9_final.odb
 stage-margin:
 	python3 scripts/check_stage_margin.py $(RUN_DIR)/reports/cts_summary.txt $(SIGNOFF_OUT)/report.json
 
+# Clock insertion delay and skew of the final layout, one corner per session
+.PHONY: clock-report clock-report-bad
+OWN_CHECKS += clock-report
+clock-report: $(RUN_DIR)/9_final.odb $(RUN_DIR)/9_final_ss.spef $(RUN_DIR)/9_final_ff.spef
+	@mkdir -p $(LOG_DIR) $(RUN_DIR)/reports
+	for corner in ss ff; do \
+	  CLOCK_ODB=$(RUN_DIR)/9_final.odb CLOCK_SPEF=$(RUN_DIR)/9_final_$$corner.spef CLOCK_CORNER=$$corner \
+	    CLOCK_REPORT=$(RUN_DIR)/reports/clock_$$corner.txt \
+	    $(OPENROAD) -log $(LOG_DIR)/clock_$$corner.log scripts/clock_report.tcl || exit 1; \
+	done
+
+# The report is seen to fail on a missing SPEF
+clock-report-bad: $(RUN_DIR)/9_final.odb
+	@mkdir -p $(LOG_DIR)
+	! CLOCK_ODB=$(RUN_DIR)/9_final.odb CLOCK_SPEF=$(RUN_DIR)/9_final_tt.spef CLOCK_CORNER=ss \
+	  $(OPENROAD) -log $(LOG_DIR)/clock_report_bad.log scripts/clock_report.tcl
+	grep -q 'CLOCK_REPORT: FAIL' $(LOG_DIR)/clock_report_bad.log
+
 # Layer RC fit and its correlation check
 # The fit is run by hand on a routed run and writes flow/layer_rc_fitted.tcl,
 # which is committed. The check compares that file's pre-route estimate with

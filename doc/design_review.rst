@@ -4,7 +4,8 @@ Design review
 The plan was reviewed twice by reading, against the statement of work, before and during the first RTL. Each
 row gives the failing case that the reading found, its severity, the fix now in the specification and the RTL
 (or the reason for none), and the test or run that covers it. Bench runs are named by their plusargs
-(``test=review`` and so on, in ``design.json``).
+(``test=review`` and so on, in ``design.json``). Every bench run passed in the sign-off run r10 on the RTL, and
+on the synthesized and final netlists from three random starts and an all-ones start.
 
 First reading
 -------------
@@ -52,14 +53,16 @@ First reading
      - serious
      - Per-bucket entry counts and first words; each pass starts at its bucket's first word and stops when its
        count is sent. Worst case stated in the specification (Drain).
-     - ``test=workload`` figure ``postings_per_kcycle_queries``; ``test=review`` case R5 (drain bound)
+     - ``test=workload`` figure ``postings_per_kcycle_queries`` (3,906 in r10); ``test=review`` case R5 (drain
+       bound)
    * - R6
      - ``rst_n`` falls 0.4 ns before an edge with a beat being transferred; the beat counts as sent but the
        input register clears, and flops whose reset arrives in the setup window clear a cycle apart.
      - serious
      - Each reset port is sampled by ``reset_sync`` in its own domain; the registered reset forces the ready
        and valid outputs low and holds clock gates open.
-     - ``test=resets`` (each reset alone in mid-traffic, access in the first cycle after its end)
+     - ``test=resets`` (each reset alone in mid-traffic, access in the first cycle after its end); four-state
+       simulation of the RTL and of ``9_final.v`` (r10)
    * - R7
      - A core reset of 13 cycles lands just after the bridge raises a write request; the core sees it as new
        after its reset and performs the write, while the APB side ends the access with ``apb_pslverr``.
@@ -72,13 +75,13 @@ First reading
        to the same word; the unreset previous-address register matches and the old word is forwarded.
      - medium
      - Forwarding is qualified by a valid bit that is reset, cleared in idle slots and cleared by the sweep.
-     - ``test=review`` case R8; gate-level runs from random and all-ones starts
+     - ``test=review`` case R8; the gate-level runs of r10 from random and all-ones starts
    * - R9
      - With 9 banks the two phases hold 5 and 4 banks while the histogram takes 4 moves a cycle, and nine
        macros cannot form mirrored pairs.
      - minor
      - Trial synthesis chooses between 8 and 10 banks.
-     - trial synthesis record in ``runs/``
+     - run r01: eight banks, 59,250 cells
 
 Second reading
 --------------
@@ -113,8 +116,10 @@ Second reading
      - serious
      - The macros are hung on the register tree about 50 ps earlier than the registers around them, sized at
        the fast corner; the lead is budgeted in the address and write-data setup paths.
-     - ``flow/cts.tcl`` (lead of 44.5 to 54 ps at FF in run r04); fast-corner hold at the macro pins in
-       ``make signoff``, not run yet
+     - ``flow/cts.tcl``. Lead at FF of 44.5 to 54.0 ps after the tree (run r04) and of 37.3 to 65.6 ps on the
+       final layout (run r10). Hold at FF with extracted parasitics is met at every macro pin in the sign-off
+       runs r09 (+2.9 ps at the worst endpoint of the block) and r10, whose one miss is ``scan_in[9]`` into a
+       flop
    * - 4
      - A core reset of 32 cycles is 29.98 ns, less than three ``apb_clk`` periods. The core leaves reset while
        its request synchroniser still shows a request that the APB side is about to end with an error, and the

@@ -8,7 +8,8 @@ sends that list to the result port when the query ends. A neighbour's result rin
 clock of its own. Ports, beat formats and registers are given in ``interface.rst``.
 
 The design is implemented flat, as one level with the top module ``saat_slice``, in ASAP7 at 1.067 GHz. It
-holds about 50,000 cell instances and ten SRAM macros.
+is planned at 59,250 cells, ten SRAM macros among them, which is the size of its first synthesis (see Size
+below).
 
 Clocks, modes and resets
 ------------------------
@@ -34,18 +35,18 @@ behind a gate are reset too. ``test_mode`` bypasses the synchronisers.
 
 Each reset acts on its own domain only:
 
-=============== ==================== ==========================================================================
-Reset           Minimum length       Effect
-=============== ==================== ==========================================================================
-``rst_n``       64 ``clk`` cycles    The open query, both candidate lists and any drain are discarded without a
-                                     trailer. Core registers and counters return to their reset values. After
-                                     the reset ends, every accumulator word is swept to tag 0 and
-                                     ``post_ready`` stays low until the sweep has finished, at most 300 cycles.
-``apb_rst_n``   4 ``apb_clk`` cycles An access in progress is abandoned without ``apb_pready``. A core register
-                                     write in flight is either done or not done. The core keeps running.
+=============== ===================== =========================================================================
+Reset           Minimum length        Effect
+=============== ===================== =========================================================================
+``rst_n``       64 ``clk`` cycles     The open query, both candidate lists and any drain are discarded without a
+                                      trailer. Core registers and counters return to their reset values. After
+                                      the reset ends, every accumulator word is swept to tag 0 and
+                                      ``post_ready`` stays low until the sweep has finished, at most 300 cycles.
+``apb_rst_n``   4 ``apb_clk`` cycles  An access in progress is abandoned without ``apb_pready``. A core register
+                                      write in flight is either done or not done. The core keeps running.
 ``ring_rst_n``  4 ``ring_clk`` cycles Both ring stages empty and ``ring_out_valid`` stays low. Beats offered
-                                     before the reset ends are dropped.
-=============== ==================== ==========================================================================
+                                      before the reset ends are dropped.
+=============== ===================== =========================================================================
 
 The core reset must be long enough for the register bridge to see it. The core enters reset at most 2
 ``clk`` cycles (1.9 ns) after ``rst_n`` falls. Its reset flag then passes a two-flop synchroniser in
@@ -255,21 +256,53 @@ same way. The ring stages have no path to the other domains.
 Floorplan
 ---------
 
+Size
+~~~~
+
+Three requirements of the statement of work fix the bank count, and with it the size. One 256x128 macro holds
+2,048 documents, so the 16,384 documents of a slice need eight accumulator banks. A bank does one
+read-modify-write every other cycle, so four postings a cycle need eight banks as well. The eight accumulator
+macros and the two candidate macros are the ten SRAMs. The first synthesis of this design (run r01) has 59,250
+cells, the ten macros included and scan flops not yet swapped in, against the statement of work's estimate of
+about 50,000 instances. That figure is the planned size. Fewer banks would miss both the document range and
+the rate, and each further pair of banks adds about 8,000 cells.
+
+Outline
+~~~~~~~
+
 The outline is a 3:2 rectangle, long side east-west, sized for 52% utilization. Utilization is the area of
 standard cells (scan flops and taps included) and macros over the core area, measured after placement and
-before the clock tree. With 14,348 um\ :sup:`2` of macros and about 6,500 um\ :sup:`2` of cells the core is
-about 245 by 163 um. The figure from the first synthesis with scan flops sets the outline, which is fixed at RTL
-freeze.
+before the clock tree. The outline was fixed at RTL freeze from the stitched design (``runs/index.rst``):
+
+=================================== ==========
+Item                                Area (um2)
+=================================== ==========
+Standard cells after scan stitching 9,248
+Tap cells                           252
+Macros (eight 256x128, two 64x256)  14,348
+Total                               23,848
+=================================== ==========
+
+At 52% the core needs 45,862 um\ :sup:`2`, which at 3:2 is 262.28 by 174.86 um. The flow rounds the width to
+whole sites (0.054 um) and the height to whole rows (0.27 um), so the core is 262.28 by 174.96 um (648 rows,
+51.97%). A margin of 2.16 um (eight rows) on every side holds the pins, and the die is 266.60 by 179.28 um
+(47,796 um\ :sup:`2`).
 
 The design runs from north to south:
 
-* The north band, about 15 um deep, holds the input register, the crossbar and the bank queues, with the
-  posting pins and ``clk`` in the middle of the north edge.
-* The middle band holds the eight accumulator macros (16.72 by 84 um) in four mirrored pairs. Each pair faces a
-  channel about 15 um wide with its pin edges, and the channel holds both banks' read-modify-write pipelines.
-* The south band holds the two candidate macros (33.25 by 46.8 um) facing each other across the candidate
-  writer and the drain, with the histogram and threshold unit beside them. The result pins are in the middle of
-  the south edge and the APB block and pins at its west end.
+* The north band, about 15 um deep, holds the input register, the crossbar and the bank queues, below the
+  posting pins.
+* The middle band holds the eight accumulator macros (16.72 by 84 um) in four mirrored pairs. Each pair faces
+  a channel with its pin edges, and the channel holds both banks' read-modify-write pipelines. The five gaps
+  beside the pairs must each be at least 14 um, because a row segment shorter than that next to a macro gets no
+  tap cell. The channel takes what is left, up to 15 um. That is (262.28 - 5 x 14 - 8 x 16.72) / 4 = 14.63 um,
+  which rounds down to 14.58 um of whole sites and leaves gaps of 14.04 um.
+* The south band holds the two candidate macros (33.25 by 46.8 um) on the core's south edge, 30 um apart and
+  facing each other across the candidate writer and the drain, with the histogram and threshold unit beside
+  them. The APB block sits at the west end of the band.
+
+The bands need 15 + 84 + 14 + 46.8 = 159.8 um of the core's height, which leaves about 29 um between the
+candidate macros and the middle band for the south band's logic.
 
 The ring enters on the west edge and leaves on the east edge at the middle band's height. Stage one sits just
 inside the west edge and stage two just inside the east edge, and the 265 wires between them run on M6 over
@@ -280,10 +313,46 @@ north-south on M9, 1.2 um wide at an 8 um pitch for each supply, and are the blo
 two cuts join them to the rails and to the macros' M4 pins, so M8 carries only the stacks' landing pads. M8
 straps of their own would cross the other supply's stacks, which the grid generator does not avoid.
 
+Pin plan
+~~~~~~~~
+
+Every port is placed by ``flow/pins.tcl`` in bit order, centred on a routing track of its layer, and fixed
+before placement. A port that the plan does not name stops the floorplan. Pins on the north and south edges
+are on M5 and pins on the west and east edges on M6.
+
+=================== ========== ===================================================== ===================================
+Group               Edge       Order                                                 Position and pitch
+=================== ========== ===================================================== ===================================
+Ring in             west       ``ring_in_valid``, ``ring_in_tag[0]`` to ``[7]``,     centred on the middle band,
+                               ``ring_in_data[0]`` to ``[255]``, south to north      0.256 um (four M6 tracks)
+Ring out            east       the same order, bit i at the y of ``ring_in`` bit i   as ring in
+Ring clock, reset   west, east ``ring_clk`` on the west, ``ring_rst_n`` on the east  2 um below the ring pins
+Postings            north      ``post_valid``, ``post_ready``, ``post_header``,      0.768 um (16 M5 tracks), ``clk``
+                               ``post_last``, ``post_keep[0]`` to ``[3]``,           in the middle of the edge, between
+                               ``post_data[0]`` to ``[63]``, ``rst_n``, west to east ``post_data[27]`` and ``[28]``
+Results             south      ``result_valid``, ``result_ready``, ``result_last``,  centred on the edge, 0.48 um
+                               ``result_data[0]`` to ``[63]``, west to east          (10 M5 tracks)
+APB                 south      ``apb_clk``, ``apb_rst_n``, ``apb_psel``,             from 4 um east of the west end,
+                               ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,       0.672 um (14 M5 tracks)
+                               ``apb_pwdata``, ``apb_prdata``, ``apb_pready``,
+                               ``apb_pslverr``, buses bit 0 first
+Test                south      ``test_mode``, ``scan_enable``, ``scan_in[0]`` to     from 30 um east of the middle,
+                               ``[13]``, ``scan_out[0]`` to ``[13]``                 1.296 um (27 M5 tracks)
+=================== ========== ===================================================== ===================================
+
+The ring's 265 pins take 264 x 0.256 = 67.6 um of the middle band's 84 um on each edge. Bit i of the ring
+sits at the same height on both edges, so that neighbouring slices join by straight M6 wires. The ring reset
+enters on the east edge so that its synchroniser sits beside the east stage. From the west edge, the reset's
+gate into ``ring_out_valid`` cannot meet the 333 ps output budget (run r04), whereas the west stage has a whole
+cycle for the long wire. On the south edge the APB pins (55 um) sit beside the APB block, the
+result pins (32 um) beside the drain, and the test pins (38 um) east of the results. The coordinates are given
+in ``integration.rst``.
+
 Clock structure
 ~~~~~~~~~~~~~~~
 
-``clk`` enters in the middle of the north edge. The SRAM clock pins are disconnected before the tree is built
+``clk`` enters in the middle of the north edge, ``ring_clk`` on the west edge beside the west ring stage and
+``apb_clk`` at the west end of the south edge beside the APB block. The SRAM clock pins are disconnected before the tree is built
 and then hung on the register tree at a tap about 50 ps earlier than the registers around them. The macros
 need 50 ps of hold on about 1,600 inputs, most of them driven straight from registers. A macro clocked early
 gains that margin, whereas one clocked late would need the input data held 50 ps longer. The lead is sized at
