@@ -284,6 +284,14 @@ slvt-final: $(RUN_DIR)/9_final.odb
 stage-margin:
 	python3 scripts/check_stage_margin.py $(RUN_DIR)/reports/cts_summary.txt $(SIGNOFF_OUT)/report.json
 
+# Stage costs of a signed-off build, and the margin check on its own cases
+.PHONY: stage-costs stage-margin-cases
+stage-costs:
+	python3 scripts/stage_costs.py $(BUILD) --work $(BUILD)/stage_costs
+
+stage-margin-cases:
+	tests/cases/margins/run_cases.sh
+
 # Clock insertion delay and skew of the final layout, one corner per session
 .PHONY: clock-report clock-report-bad
 OWN_CHECKS += clock-report

@@ -239,12 +239,12 @@ estimate_parasitics -placement
 read_port_budgets
 report_stage cts_taps [list macro_lead_ff_ps [report_macro_lead cts_taps]]
 
-# Repair setup, then hold with margin
-# The 10 ps hold margin covers the change in clock skew and short-net delay
-# between placement estimates and routed extraction, and paths from input
-# ports take 10 ps more (doc/margins.rst). Global route repairs again.
-repair_timing -setup -repair_tns 100
-read_port_budgets 10
+# Repair setup, then hold, each with the stage's margin
+# The margins cover what the routes and extraction change after this stage
+# (doc/margins.rst): 20 ps of setup, 10 ps of hold, and 25 ps of hold on
+# paths from input ports.
+repair_timing -setup -setup_margin 20 -repair_tns 100
+read_port_budgets 15
 repair_timing -hold -hold_margin 10
 read_port_budgets
 

@@ -33,18 +33,18 @@ read_port_budgets
 report_stage grt_initial [list macro_lead_ff_ps [report_macro_lead grt_initial]]
 
 # Repair on global-route parasitics
-# Hold keeps 5 ps between registers, which covers the 99th percentile of the
-# change to sign-off (4.9 ps on r10), and 20 ps more from input ports, whose
-# paths lost up to 22.7 ps (doc/margins.rst). Slew and capacitance keep a 10%
-# margin, because one pin that was clean here reached 326.5 ps against the
-# 320 ps limit once extracted (run r09).
+# The margins cover what the detailed route and extraction change
+# (doc/margins.rst): 10 ps of setup, 10 ps of hold, and 15 ps of hold on
+# paths from input ports. Slew and capacitance keep a 10% margin, because one
+# pin that was clean here reached 326.5 ps against the 320 ps limit once
+# extracted (run r09).
 global_route -start_incremental
 release_test_mode
 repair_design -slew_margin 10 -cap_margin 10
 hold_test_mode
-repair_timing -setup -repair_tns 100
-read_port_budgets 20
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin 10 -repair_tns 100
+read_port_budgets 5
+repair_timing -hold -hold_margin 10
 read_port_budgets
 detailed_placement
 optimize_mirroring
