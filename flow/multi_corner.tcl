@@ -41,7 +41,9 @@ proc time_reset_hold {} {
 # count from another register, whose arrival can be 10 ps off the mean once
 # wires are estimated. A hold margin, when given, lowers every -min input
 # delay for hold repair, because port paths drift more than register paths
-# between the estimates and sign-off (doc/margins.rst).
+# between the estimates and sign-off (doc/margins.rst). The reset ports are
+# left out: their synchronisers sit at the ports, they drift no more than
+# register paths, and the max delay on their input leaves no room for more.
 proc read_port_budgets {{hold_margin_ps 0}} {
   set file [lsearch -inline $::env(FUNC_SDC) */func/ports.sdc]
   if {$file eq ""} {
@@ -62,7 +64,11 @@ proc read_port_budgets {{hold_margin_ps 0}} {
         set positional $i
       }
     }
-    if {$minimum && $positional >= 0} {
+    set resets 0
+    foreach port [lindex $args end] {
+      if {[string match *rst_n [get_full_name $port]]} { set resets 1 }
+    }
+    if {$minimum && $positional >= 0 && !$resets} {
       lset args $positional [expr {[lindex $args $positional] - MARGIN}]
     }
     ::flow_set_input_delay {*}$args
