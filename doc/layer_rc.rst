@@ -2,13 +2,11 @@ Layer RC
 ========
 
 ``flow/layer_rc_fitted.tcl`` holds resistance and capacitance per micron for
-M2 to M7 fitted to an OpenRCX extraction of this block. M1, the vias,
-``set_wire_rc`` and the power-only layers M8 and M9 keep the platform's values,
-so the placement estimate, which uses ``set_wire_rc``, is not changed by the
-fit. The flow stages still source ``flow/layer_rc.tcl``, the platform's values
-copied by ``flow/make_layer_rc.tcl``. Switching the flow to the fitted file
-changes every stage's estimate and needs a run from floorplan, which has not
-been made.
+M2 to M7 fitted to an OpenRCX extraction of this block, and a wire delay
+factor. M1, the vias, ``set_wire_rc`` and the power-only layers M8 and M9 keep
+the platform's values, so the placement estimate, which uses ``set_wire_rc``,
+is not changed by the layer values. Every stage sources the file through
+``set_routing_and_rc`` in ``flow/common.tcl``.
 
 Values are written in the flow's units, kohm/um and fF/um, which both
 scripts confirm from the Liberty units before they run.
@@ -24,9 +22,45 @@ technology, 17.2 ohm for V1 to V3, 11.8 ohm for V4 and V5, 8.2 ohm for V6 and
 V7). A least-squares fit without intercept then gives one resistance and one
 capacitance per layer, with their standard errors.
 
+The per-net fit cannot resolve a layer that carries little wire. M7 holds
+about 0.2% of the routed wire, and its capacitance came out at 0.106 fF/um on
+the layout of run r07 and 0.168 fF/um on that of run r10, although the
+reported standard error was under 2% both times. The spread of capacitance
+between nets on the dense layers swamps M7's share of any net's total. A
+layer with less than 2% of the fitted wire is therefore taken from its
+straight segments instead. These are the extracted segments that are wire
+on that one layer in one direction, without a via, between two inner nodes
+of a signal net, and their resistance and capacitance are summed and
+divided by their length. Clock nets are left out because they carry a
+non-default rule. The standard error is taken over nets, since the segments
+of one net share their surroundings. On M7 the segments give 0.1635 fF/um
+on r07 and 0.1689 fF/um on r10, with standard errors of 4.7% and 4.6%.
+
+The SPEF does not say which layer a resistor is on, so the script extracts
+the database again with the flow's command (``extract_parasitics`` with the
+platform's ``rcx_patterns.rules``) and reads the segments from the database.
+Every net of this extraction must have the SPEF's total resistance and
+capacitance within 0.1%, or the script stops. This takes about 20 s.
+
+The following table gives the wire that each figure of the r10 fit rests
+on. The segment columns are given for every layer, but only M7 uses them.
+
+=====  =========  ======  =========  ========  ======  =========
+Layer  Per-net fit        Straight segments            Values
+-----  -----------------  ---------------------------  ---------
+\      Wire (um)  Nets    Wire (um)  Segments  Nets
+=====  =========  ======  =========  ========  ======  =========
+M2     88,882     68,304  32,452     23,834    12,200  per net
+M3     165,687    64,983  104,125    46,321    18,120  per net
+M4     113,965    17,498  88,272     15,242    7,648   per net
+M5     48,246     5,131   40,852     3,129     2,146   per net
+M6     93,257     2,409   87,101     6,201     1,763   per net
+M7     1,182      400     1,065      59        52      segments
+=====  =========  ======  =========  ========  ======  =========
+
 Detailed routes carry more vias and short jogs than the global routes the
-estimate is made on, most of all on M4 and M6 (net3360, for example, has
-24 V5 cuts along 66 um of M6). The script therefore runs
+estimate is made on, most of all on M4 and M6 (net3360 of r07, for example,
+has 24 V5 cuts along 66 um of M6). The script therefore runs
 ``estimate_parasitics -global_routing`` with the wire values and fits, over
 the signal nets longer than 20 um, the extracted less the estimated
 resistance of each net against its per-layer route length.
@@ -34,51 +68,151 @@ The resulting route overhead is added to each layer's resistance and
 written above the layer's line as ``# overhead <layer> <kohm/um>``, which
 the check reads back.
 
-The script stops with an error when a routed net is missing from the SPEF
-or when signal wires are found on M1, M8 or M9, which the fit leaves out.
+The script stops with an error when a routed net is missing from the SPEF,
+when signal wires are found on M1, M8 or M9, which the fit leaves out, or
+when a sparse layer has straight segments on fewer than two nets.
+
+Wire delay factor
+-----------------
+
+OpenRCX splits each segment's ground capacitance evenly between the
+segment's two nodes, but it puts the segment's coupling capacitance on the
+node farther from the driver. The estimate splits all of a segment's
+capacitance evenly. Most of the capacitance here is coupling (a median of
+70% on single-load nets over 20 um), so extracted wire delays are longer than the
+estimate's on the same wire. For example, ``_000000_`` of r10 has a 25.6 um
+segment on M4 of 462 ohm, with 0.74 fF to ground, 0.37 fF at each end, and
+4.16 fF of coupling, all at the far end.
+
+This is the extractor's own model, and sign-off times it. The flow's
+``9_final_ss.spef`` and sign-off's ``SS.spef`` of r10 differ only in their
+date line. ``extract_parasitics -max_res 0`` changes the largest delay of
+the compared nets by 0.3% or less at the median, and ``-no_merge_via_res``
+writes the same file, so no extraction setting changes it.
+
+The fit therefore measures the factor by which the model lengthens the
+extracted wire delay. For each routed signal net over 20 um it divides the
+net's largest driver-to-load Elmore delay by the same delay with half of each
+node's coupling capacitance moved to the node above it, and it writes the
+median as a comment (``# wire delay factor``) at the end of the file. The
+factor was 1.0623 on r07 and 1.0640 on r10.
+
+The flow does not apply the factor. Applying it means derating net delays
+in every stage that times on estimated parasitics, on top of the 5% OCV
+derates that the constraints set, while the global-route estimate of data
+paths is already 15.5 ps slower than sign-off at the median
+(``doc/margins.rst``). The check therefore reads a factor only from a
+``set ::layer_rc_wire_delay_factor`` line, which the flow's file does not
+have, and counts the file's factor as 1, so it reports the factor's 6%
+against the extraction as a miss.
 
 How the fit is checked
 ----------------------
 
 ``scripts/check_rc_correlation.tcl`` runs on the same kind of inputs and
-checks two things:
+checks three things:
 
 * The layer values in the layer RC file against a new fit to the given
-  extraction. Every layer's wire R (the file's R less its overhead) and C
-  must be within 5%, and so must the estimate's resistance per um of
-  detailed route against the extraction's (the route overhead fitted again
-  on the file's values).
+  extraction, made as above. Every layer's wire R (the file's R less its
+  overhead) and C must be within 5%, and so must the estimate's resistance
+  per um of detailed route against the extraction's (the route overhead
+  fitted again on the file's values).
+* The file's wire delay factor against the factor of the given extraction,
+  within 5%. A file without a factor counts as 1.
 * The Elmore wire delay from the driver to the loads of every routed signal
   net longer than 20 um. The pre-route side is ``estimate_parasitics
   -global_routing`` on the global-route guides stored in the database, which
-  are the routes the flow repaired timing on. The routed side is the
-  extracted SPEF as written, which is what sign-off times. Load pin
-  capacitance from the SS Liberty is added on both sides and coupling
-  capacitance is grounded. The limits apply to the largest driver-to-load
-  delay of each net: the median of the absolute relative error must be
-  within 5% and its 95th percentile within 15%.
+  are the routes the flow repaired timing on, times the file's wire delay
+  factor. The routed side is the extracted SPEF as written, which is what
+  sign-off times. Load pin capacitance from the SS Liberty is added on both
+  sides and coupling capacitance is grounded. The limits apply to the
+  largest driver-to-load delay of each net: the median of the absolute
+  relative error must be within 5% and its 95th percentile within 15%.
 
 The limits are applied per net, because every net then counts once. Taken
-per driver-load pair, the 1,901 nets with more than 10 loads give 48,223 of
-the 60,642 pairs. The report gives both figures, and also two
-diagnostic lines that are not gated. One compares the ``-placement``
+per driver-load pair, the 1,847 nets with more than 10 loads give 47,338 of
+the 59,552 pairs. The report gives both figures and three diagnostic lines
+that are not gated: the estimate without the factor, the estimate against
+the extraction with its coupling capacitance split, and the ``-placement``
 estimate (Steiner trees with ``set_wire_rc``, as used by placement and clock
-tree synthesis). The other compares against the extraction with half of
-each node's capacitance moved to the node above it.
-
-That second line separates a difference of model. OpenRCX puts most of a
-wire segment's capacitance on the segment's far node, while the estimate
-splits it between both ends. The delay term of one straight wire of
-resistance R and capacitance C is therefore close to R times C in the
-extraction and half of that in the estimate. Note that a global_route on a
-routed database routes no net, so the check always uses the stored guides.
+tree synthesis). It also breaks the gated figures down by fanout and by
+fanout bound. Note that a global_route on a routed database routes no net,
+so the check always uses the stored guides.
 
 The check fails when any limit is exceeded, when no net can be compared,
 when a net cannot be compared (missing from any SPEF, several drivers, a
 load not connected, node capacitance of the extraction not adding up to the
-net's total), when the database has no global routes, or when a file cannot
-be read or parsed. The estimates are written next to the report as
-``<report>_global_route.spef`` and ``<report>_placement.spef``.
+net's total), when its own extraction differs from the SPEF, when the
+database has no global routes, or when a file cannot be read or parsed. The
+estimates are written next to the report as ``<report>_global_route.spef``
+and ``<report>_placement.spef``.
+
+Results on the routed layout of run r10
+---------------------------------------
+
+The check was run on r10 with three files: the earlier per-net fit to r07
+(no factor, M7 from the per-net fit), the present fit to r07, which
+tests it on an independent layout, and the present fit to r10 itself. It
+compared 6,583 nets over 20 um, with 59,552 driver-load pairs.
+
+==============================  ===========  ===========  ===========  ======
+Result                          r07 per net  r07 present  r10 present  Limit
+==============================  ===========  ===========  ===========  ======
+M7 C against the extraction     -37.2%       -3.2%        0.0%         5%
+Other layers, largest C error   -4.5% (M2)   -4.5% (M2)   0.0%         5%
+Wire delay factor               1 (-6.0%)    1.0623       1.0640       5%
+Per net, median error           22.0%        18.3%        18.1%        5%
+Per net, 95th percentile        47.5%        45.3%        45.6%        15%
+Per net, median signed error    -20.5%       -15.5%       -15.0%
+Without factor, median          22.0%        21.9%        21.8%
+Without factor, 95th pct.       47.5%        47.4%        47.2%
+Per pair, median error          25.8%        22.1%        21.7%
+Per pair, 95th percentile       53.2%        52.1%        52.1%
+==============================  ===========  ===========  ===========  ======
+
+The segment fit of M7 holds across layouts, and the factor removes about a
+quarter of the median bias, but no file meets the delay limits. The spread of
+coupling capacitance between nets sets a floor that no per-layer value can
+pass. Straight M4 segments over 5 um of r10 range from 0.114 to 0.247 fF/um
+between their 5th and 95th percentiles, and so do the other layers. With the
+extraction's own routes and resistance, and each net's capacitance scaled to
+what the per-layer values give for its routed lengths, the per-net error is
+still 5.9% at the median and 31.6% at the 95th percentile (12.4% and 44.9%
+on single-load nets). The rest comes from the difference between global and
+detailed routes and from the pin chaining below.
+
+Fanout bound
+------------
+
+On nets with many loads the detailed router chains the pins, so the path
+resistance to the farthest load exceeds the estimate's. On r10 the
+estimate's path resistance to the farthest load, as a median fraction of the
+extraction's, is 0.98 up to 4 loads, 0.94 at 5 and 6, 0.87 at 7 and 8, 0.82
+at 9 to 12, 0.76 at 13 to 16 and 0.66 above 40. A fanout bound in the flow
+turns such nets into trees of smaller nets. The following table gives, for
+r10 with its own fit, the routed signal nets above each bound, the buffers
+that trees within the bound would need (every buffer taking up to the bound
+of loads), and the check's figures over the compared nets within the bound.
+The design has 67,531 standard cells.
+
+=====  ===========  ========  ======  ======  ========
+Bound  Nets above   Buffers   Median  95th    Signed
+=====  ===========  ========  ======  ======  ========
+8      2,718        8,574     16.2%   46.6%   -11.5%
+10     2,229        6,454     16.2%   46.2%   -11.8%
+12     1,754        4,900     16.3%   45.9%   -12.2%
+16     1,267        3,148     16.7%   45.3%   -12.9%
+=====  ===========  ========  ======  ======  ========
+
+These figures leave out the nets that the trees would add. Counting each
+added net with the errors of today's nets of the same fanout gives a median
+of 14.9%, 15.3%, 16.1% and 17.0% for the bounds 8, 10, 12 and 16, and a 95th
+percentile of 40% to 43%. A bound of 10 removes the nets with the largest
+path resistance error for a quarter fewer buffers than a bound of 8, which
+would gain only 0.4 points at the median. The bound belongs with the flow's
+own settings, as ``set_max_fanout 10 [current_design]`` before
+``repair_design`` in placement and global route, and not in the sign-off
+constraints. No run has used it yet.
 
 Rerunning the fit
 -----------------
@@ -104,74 +238,5 @@ on the final database with ``flow/layer_rc_fitted.tcl`` and writes
 ``reports/rc_correlation.txt``, and ``make signoff`` runs it after sign-off.
 ``make rc-correlation-bad`` runs it on a file with M4's capacitance 20% high
 (``tests/cases/rc/layer_rc_m4_c_high.tcl``) and expects it to fail on M4.
-
-Results on the earlier routed layout of run r07
------------------------------------------------
-
-The fit was made on the earlier routed layout of run r07 and its flow
-extraction, over 67,131 nets. R2 is 0.9998 for R and 0.9708 for C. M7
-carries only 1.4 mm of wire, so its values are the least certain.
-
-=====  ==========  ==========  ==========  ==========  ==========  ========
-Layer  R platform  R wire      Overhead    R written   C platform  C fitted
-       (kohm/um)   (kohm/um)   (kohm/um)   (kohm/um)   (fF/um)     (fF/um)
-=====  ==========  ==========  ==========  ==========  ==========  ========
-M2     4.623e-2    3.133e-2    +1.14e-3    3.247e-2    0.1845      0.1499
-M3     3.633e-2    3.176e-2    -0.69e-3    3.107e-2    0.1540      0.1535
-M4     2.031e-2    1.818e-2    +2.78e-3    2.096e-2    0.1894      0.1947
-M5     1.930e-2    1.905e-2    -0.59e-3    1.847e-2    0.1716      0.1549
-M6     1.186e-2    1.197e-2    +1.55e-3    1.352e-2    0.1761      0.1745
-M7     1.253e-2    1.229e-2    -0.13e-3    1.216e-2    0.1470      0.1060
-=====  ==========  ==========  ==========  ==========  ==========  ========
-
-Note that the route overhead was fitted on the same nets of the same layout
-as the delay check below, so the check does not test it on an independent
-layout. It should be fitted again on the final layout and checked on a later
-one.
-
-The check was run on the same layout with three files: the platform's
-values, the wire fit alone, and the wire fit with its route overhead (the
-file written by the fit). It compared 6,701 nets over 20 um, with 60,642
-driver-load pairs. The placement estimate does not use the layer values, so
-it is the same for every file.
-
-==============================  ==========  ==========  ==========  ======
-Result                          Platform    Wire fit    Written     Limit
-==============================  ==========  ==========  ==========  ======
-Layers within 5%                none        not M4, M6  all         all
-Per net, median error           14.6%       23.7%       21.2%       5%
-Per net, 95th percentile        41.8%       46.3%       46.2%       15%
-Per net, median signed error    -11.0%      -22.6%      -19.7%
-Per pair, median error          14.4%       26.1%       24.8%
-Per pair, 95th percentile       51.9%       52.5%       52.3%
-Per pair, median signed error   -8.3%       -24.5%      -22.9%
-Placement, per net, median      28.4%       28.4%       28.4%
-Placement, per net, 95th pct.   88.2%       88.2%       88.2%
-==============================  ==========  ==========  ==========  ======
-
-No file meets the delay limits. The platform's values come closest only
-because their resistance is too high on M2 to M4, which offsets the two
-differences below. With the written file the estimate's total R and C per
-net agree with the extraction (median ratio 0.98 for R and 1.00 for C), and
-the driver-to-load resistance of single-load nets agrees as well (median
-ratio 1.00, against 0.96 without the route overhead). Two differences of
-topology and model remain (the example nets are quoted with the wire fit):
-
-* Segment model. Against the extraction with split segment capacitance,
-  the median signed error of single-load nets changes from -19.6% to +1.9%.
-  For example, net7212 (50 um, mostly M3) has 1.73 kohm from driver to load
-  on both sides, but 4.8 of its 7.2 fF sit at the far end of one 1.3 kohm
-  segment in the extraction, which gives 9.3 ps against 7.6 ps.
-* Pin chaining. On nets with more than 10 loads the detailed router chains
-  the pins, so the path resistance to a load is a median 0.76 of the
-  extraction's. On net7831 (82 loads, 60 um) the farthest load sees 2.1 kohm
-  in the extraction and 1.1 kohm in the estimate, and the split segments do
-  not change this (-25.4% on these nets).
-
-A per-layer value cannot absorb either. Scaling every resistance of the
-written file by 1.25 would remove the median bias, but it puts every layer
-25% off the extraction and still leaves a 95th percentile of 48%. A new
-global_route of this layout, with its detailed routes removed and the flow's
-layer adjustments but without pin access, gives nearly the same figures as
-the stored guides (26.4% and 54.9% per pair against 26.1% and 52.5%, with
-the wire fit).
+The fit and the check take about 2 minutes each, with one thread and up to
+5 GB of memory.

@@ -8,126 +8,6 @@ proc fail {message} {
   exit 1
 }
 
-# Add capacitance to a node
-proc add_cap {variable node value} {
-  upvar 1 $variable cap
-  if {[dict exists $cap $node]} {
-    set value [expr {[dict get $cap $node] + $value}]
-  }
-  dict set cap $node $value
-}
-
-# Elmore delay from the driver to each load of one net, in ps
-# Coupling capacitance is grounded at this net's node. A loop in the network
-# is cut where the search from the driver meets it, and counted. With split
-# set, half of every node's capacitance moves to the node above it, which
-# turns the extraction's segments (capacitance at the far end) into pi
-# segments like the estimate's. The node capacitance must add up to the
-# net's total when asked. The global-route estimate is not asked, because it
-# writes totals about 0.02 fF per pin above the sum of its nodes.
-proc elmore_delays {data pin_caps {split 0} {check_total 1}} {
-  set cap [dict create]
-  foreach {node value} [dict get $data caps] {
-    add_cap cap $node $value
-  }
-  set adjacent [dict create]
-  foreach {a b value} [dict get $data res] {
-    dict lappend adjacent $a [list $b $value]
-    dict lappend adjacent $b [list $a $value]
-  }
-  foreach {a b value} [dict get $data couplings] {
-    set node [expr {[dict exists $adjacent $a] ? $a : $b}]
-    add_cap cap $node $value
-  }
-  set total 0.0
-  foreach value [dict values $cap] {
-    set total [expr {$total + $value}]
-  }
-  if {$check_total && abs($total - [dict get $data cap]) > 1e-3 * [dict get $data cap] + 1e-6} {
-    return [list error "node capacitance sums to $total fF, not the net's [dict get $data cap] fF"]
-  }
-  set drivers {}
-  set loads {}
-  foreach entry [dict get $data conn] {
-    lassign $entry token name direction
-    switch -- $direction {
-      IO - PI { lappend drivers $token }
-      II - PO { lappend loads $token $name }
-      default { return [list error "pin $name has direction $direction"] }
-    }
-  }
-  if {[llength $drivers] != 1} {
-    return [list error "[llength $drivers] drivers"]
-  }
-  set driver [lindex $drivers 0]
-  if {![dict exists $adjacent $driver]} {
-    return [list error "driver is not in the resistor network"]
-  }
-
-  # Order the nodes from the driver
-  set order [list $driver]
-  set parent [dict create $driver {}]
-  set loops 0
-  for {set i 0} {$i < [llength $order]} {incr i} {
-    set node [lindex $order $i]
-    foreach edge [dict get $adjacent $node] {
-      lassign $edge next value
-      if {[dict exists $parent $next]} {
-        if {[lindex [dict get $parent $node] 0] ne $next} { incr loops }
-        continue
-      }
-      dict set parent $next [list $node $value]
-      lappend order $next
-    }
-  }
-
-  # Split segment capacitance if asked, then add the load pins
-  set down [dict create]
-  foreach node $order {
-    dict set down $node 0.0
-  }
-  foreach node $order {
-    set value [expr {[dict exists $cap $node] ? [dict get $cap $node] : 0.0}]
-    set up [lindex [dict get $parent $node] 0]
-    if {$split && $up ne ""} {
-      dict set down $up [expr {[dict get $down $up] + 0.5 * $value}]
-      set value [expr {0.5 * $value}]
-    }
-    dict set down $node [expr {[dict get $down $node] + $value}]
-  }
-  foreach {token name} $loads {
-    if {[dict exists $pin_caps $name] && [dict exists $down $token]} {
-      dict set down $token [expr {[dict get $down $token] + [dict get $pin_caps $name]}]
-    }
-  }
-
-  # Sum the downstream capacitance, then the delays
-  for {set i [expr {[llength $order] - 1}]} {$i > 0} {incr i -1} {
-    set node [lindex $order $i]
-    set up [lindex [dict get $parent $node] 0]
-    dict set down $up [expr {[dict get $down $up] + [dict get $down $node]}]
-  }
-  set delay [dict create $driver 0.0]
-  foreach node [lrange $order 1 end] {
-    lassign [dict get $parent $node] up value
-    dict set delay $node [expr {[dict get $delay $up] + $value * [dict get $down $node]}]
-  }
-  set result [dict create]
-  foreach {token name} $loads {
-    if {![dict exists $delay $token]} {
-      return [list error "load $name is not connected to the driver"]
-    }
-    dict set result $name [dict get $delay $token]
-  }
-  return [list ok $result [expr {$loops / 2}]]
-}
-
-# Percentile of a sorted list
-proc percentile {values fraction} {
-  set index [expr {max(0, int(ceil($fraction * [llength $values])) - 1)}]
-  return [lindex $values $index]
-}
-
 # Read the inputs
 foreach name {RC_ODB RC_SPEF RC_REPORT PLATFORM_DIR} {
   if {![info exists ::env($name)]} {
@@ -149,6 +29,10 @@ foreach file [list $::env(RC_ODB) $::env(RC_SPEF) $layer_rc_file] {
   }
 }
 source $::env(PLATFORM_DIR)/platform.tcl
+set rules $::platform_kit/rcx_patterns.rules
+if {![file readable $rules]} {
+  fail "cannot read $rules"
+}
 suppress_message STA 1212
 foreach lib $::platform_lib(SS) {
   read_liberty $lib
@@ -170,6 +54,7 @@ if {![grt::have_routes]} {
 set_routing_layers -signal [join $::platform_signal_layers -] -clock [join $::platform_clock_layers -]
 puts "check_rc_correlation: layer RC from $layer_rc_file"
 source $layer_rc_file
+set factor [read_wire_delay_factor $layer_rc_file]
 puts "check_rc_correlation: estimate_parasitics -global_routing"
 estimate_parasitics -global_routing -spef_file $estimate_spef
 
@@ -188,7 +73,7 @@ if {[catch {
 }
 puts "check_rc_correlation: [dict size $extracted] extracted, [dict size $estimated] and [dict size $placed] estimated nets"
 
-# Compare the layer values with a fit to this extraction
+# Fit the layers to this extraction
 set failures {}
 if {[catch {fit_layer_rc $block $extracted} fit]} {
   fail "layer fit: $fit"
@@ -200,11 +85,20 @@ if {[dict get $stats missing] > 0} {
 if {[catch {fit_route_overhead $block $extracted $estimated $min_length_um} residual]} {
   fail "route overhead: $residual"
 }
+puts "check_rc_correlation: extract_parasitics for the straight segments"
+if {[catch {straight_segments $block $extracted $rules} segments]} {
+  fail "straight segments: $segments"
+}
+if {[catch {apply_segments $fit $segments} fit]} {
+  fail "straight segments: $fit"
+}
+
+# Compare the layer values with the fit
 set given [read_layer_rc $layer_rc_file]
 set layer_lines {}
 dict for {layer values} $fit {
   if {$layer eq "fit"} continue
-  lassign $values r c length
+  lassign $values r c length r_error c_error net_count source
   if {![dict exists $given $layer] || [lindex [dict get $given $layer] 1] eq ""} {
     lappend failures "$layer has no R and C in $layer_rc_file"
     continue
@@ -223,66 +117,21 @@ dict for {layer values} $fit {
     set status FAIL
     lappend failures [format "%s estimate off the routed resistance by %+.1f%%" $layer [expr {100 * $routed_error}]]
   }
-  lappend layer_lines [format "%-6s %11.4e %11.4e %+7.1f%% %10.3e %+7.1f%% %11.4e %11.4e %+7.1f%% %10.0f  %s" \
+  if {$source eq "segments"} {
+    set count [lindex [segment_values [dict get $segments $layer]] 6]
+    set basis "$count segments, $net_count nets"
+  } else {
+    set basis "$net_count nets"
+  }
+  lappend layer_lines [format "%-6s %11.4e %11.4e %+7.1f%% %10.3e %+7.1f%% %11.4e %11.4e %+7.1f%% %10.0f  %-24s %s" \
     $layer $wire_r $r [expr {100 * $r_error}] $overhead [expr {100 * $routed_error}] \
-    $given_c $c [expr {100 * $c_error}] $length $status]
+    $given_c $c [expr {100 * $c_error}] $length $basis $status]
 }
 puts "check_rc_correlation: layer fit over [dict get $stats nets] nets"
 
-# Find the pin capacitance of every load
-set lib_caps [dict create]
-set pin_caps [dict create]
-set no_liberty 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  set inst_name [string map {\\ {}} [$inst getName]]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
-    set pin [[$iterm getMTerm] getName]
-    if {![dict exists $lib_caps $master/$pin]} {
-      set lib_pin [get_lib_pins -quiet */$master/$pin]
-      if {[llength $lib_pin]} {
-        dict set lib_caps $master/$pin [get_property [lindex $lib_pin 0] capacitance]
-      } else {
-        dict set lib_caps $master/$pin ""
-      }
-    }
-    set value [dict get $lib_caps $master/$pin]
-    if {$value eq ""} {
-      incr no_liberty
-    } else {
-      dict set pin_caps $inst_name:$pin $value
-    }
-  }
-}
-
-# Find the routed signal nets over the length limit
-set dbu [$block getDbUnitsPerMicron]
-set tech [$block getTech]
-set routing {}
-foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
-    lappend routing [$layer getNumber]
-  }
-}
-set selected {}
-set short_count 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set lengths [drt::route_layer_lengths $wire]
-  set length 0
-  foreach number $routing {
-    incr length [lindex $lengths $number]
-  }
-  set length [expr {$length / double($dbu)}]
-  if {$length <= $min_length_um} {
-    incr short_count
-    continue
-  }
-  lappend selected [string map {\\ {}} [$net getName]] $length
-}
+# Find the load pins and the routed signal nets over the length limit
+lassign [load_pin_caps $block] pin_caps no_liberty
+lassign [long_signal_nets $block $min_length_um] selected short_count
 
 # Compute the Elmore delays of every side
 # Each side is a dict of net to a dict of load pin to delay.
@@ -317,6 +166,26 @@ foreach {name length} $selected {
   }
 }
 puts "check_rc_correlation: [dict size [dict get $sides extracted]] nets compared"
+
+# Compare the wire delay factor with this extraction's
+if {[dict size [dict get $sides extracted]] > 0} {
+  lassign [wire_delay_factor [dict get $sides extracted] [dict get $sides split]] measured_factor
+  set factor_error [expr {$factor / $measured_factor - 1}]
+  if {abs($factor_error) > $layer_limit} {
+    lappend failures [format "wire delay factor %.4f off the extraction's %.4f by %+.1f%%" \
+      $factor $measured_factor [expr {100 * $factor_error}]]
+  }
+} else {
+  set measured_factor nan
+  set factor_error nan
+}
+
+# Scale the estimates by the file's factor
+foreach side {estimated placed} {
+  dict set sides ${side}_factor [dict map {name loads} [dict get $sides $side] {
+    dict map {load value} $loads {expr {$factor * $value}}
+  }]
+}
 
 # Compare one estimate with one reference
 # Returns the relative errors of every driver-load pair and of every net's
@@ -361,11 +230,19 @@ proc summarize {errors} {
   return [list [percentile $absolute 0.5] [percentile $absolute 0.95] [percentile $signed 0.5]]
 }
 
+# Keep the rows of nets with loads in a range
+proc rows_in {rows low high} {
+  return [lmap row $rows {
+    if {[lindex $row 2] < $low || [lindex $row 2] > $high} continue
+    set row
+  }]
+}
+
 set comparisons {
-  gate  estimated extracted "global route   extraction"
-  split estimated split     "global route   split segments"
-  place placed    extracted "placement      extraction"
-  place_split placed split  "placement      split segments"
+  gate  estimated_factor extracted "global route   extraction"
+  plain estimated        extracted "  without factor"
+  split estimated_factor split     "global route   coupling split"
+  place placed_factor    extracted "placement      extraction"
 }
 set result_lines {}
 foreach {key estimate reference label} $comparisons {
@@ -388,20 +265,58 @@ puts "check_rc_correlation: $net_count nets and $pair_count driver-load pairs co
 # Break the gated comparison down by fanout
 set fanout_lines {}
 foreach {low high} {1 1 2 4 5 10 11 1000000} {
-  set rows [lmap row [dict get $compared(gate) nets] {
-    if {[lindex $row 2] < $low || [lindex $row 2] > $high} continue
-    set row
-  }]
+  set rows [rows_in [dict get $compared(gate) nets] $low $high]
   if {[llength $rows] == 0} continue
   lassign [summarize [lmap row $rows {lindex $row 0}]] median p95 signed
-  set split_rows [lmap row [dict get $compared(split) nets] {
-    if {[lindex $row 2] < $low || [lindex $row 2] > $high} continue
-    set row
-  }]
-  set split_signed [lindex [summarize [lmap row $split_rows {lindex $row 0}]] 2]
+  set split_signed [lindex [summarize [lmap row [rows_in [dict get $compared(split) nets] $low $high] {lindex $row 0}]] 2]
   set range [expr {$high > 1000 ? "$low and more" : ($low == $high ? $low : "$low to $high")}]
   lappend fanout_lines [format "%-12s %6d %7.1f%% %7.1f%% %+7.1f%% %+9.1f%%" $range [llength $rows] \
     [expr {100 * $median}] [expr {100 * $p95}] [expr {100 * $signed}] [expr {100 * $split_signed}]]
+}
+
+# Count the loads of every routed signal net
+set load_counts {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr loads
+    }
+  }
+  lappend load_counts $loads
+}
+
+# Buffers for a tree in which no net drives more than bound loads
+proc tree_buffers {loads bound} {
+  set buffers 0
+  while {$loads > $bound} {
+    set loads [expr {($loads + $bound - 1) / $bound}]
+    incr buffers $loads
+  }
+  return $buffers
+}
+
+# Break the gated comparison down by fanout bound
+set bound_lines {}
+foreach bound {8 10 12 16} {
+  set over 0
+  set buffers 0
+  foreach loads $load_counts {
+    if {$loads > $bound} {
+      incr over
+      incr buffers [tree_buffers $loads $bound]
+    }
+  }
+  set rows [rows_in [dict get $compared(gate) nets] 1 $bound]
+  lassign [summarize [lmap row $rows {lindex $row 0}]] median p95 signed
+  lappend bound_lines [format "%-6d %8d %8d %8d %7.1f%% %7.1f%% %+7.1f%%" $bound $over $buffers [llength $rows] \
+    [expr {100 * $median}] [expr {100 * $p95}] [expr {100 * $signed}]]
 }
 
 # Apply the limits to the largest delay of each net
@@ -434,8 +349,10 @@ puts $out "Layer values against a fit to the extraction, R in kohm/um (limit [ex
 puts $out [format "fit over %d routed signal and clock nets, R2 %.4f for R and %.4f for C" \
   [dict get $stats nets] [dict get $stats r_squared_r] [dict get $stats r_squared_c]]
 puts $out [format "route overhead over %d routed signal nets over %.0f um" [dict get $residual nets] $min_length_um]
-puts $out "(wire R is the file's R less its overhead; routed is the estimate's R per um of detailed route against the extraction's)"
-puts $out [format "%-6s %11s %11s %8s %10s %8s %11s %11s %8s %10s" layer "wire R" "extracted" error overhead routed "C fF/um" "extracted" error "length um"]
+puts $out "(wire R is the file's R less its overhead; routed is the estimate's R per um of detailed route against the extraction's;"
+puts $out "a layer fitted on segments takes the straight single-layer segments of its signal nets)"
+puts $out [format "%-6s %11s %11s %8s %10s %8s %11s %11s %8s %10s  %-24s" layer "wire R" "extracted" error overhead routed \
+  "C fF/um" "extracted" error "length um" "fitted on"]
 foreach line $layer_lines {
   puts $out $line
 }
@@ -446,19 +363,28 @@ puts $out "driver-load pairs:                 $pair_count"
 puts $out "pairs with zero extracted delay:   [dict get $compared(gate) zero]"
 puts $out "loops cut in extracted networks:   $loop_count"
 puts $out "load pins without a Liberty pin:   $no_liberty"
+puts $out [format "wire delay factor:                 %.4f in the layer RC file, %.4f measured (%+.1f%%)" \
+  $factor $measured_factor [expr {100 * $factor_error}]]
 puts $out ""
-puts $out "Relative error of the estimate. The limits (median [expr {round(100 * $median_limit)}]%,\
-95th percentile [expr {round(100 * $p95_limit)}]%) apply to the first line, per net."
+puts $out "Relative error of the estimate, times the wire delay factor except on the second line."
+puts $out "The limits (median [expr {round(100 * $median_limit)}]%, 95th percentile [expr {round(100 * $p95_limit)}]%) apply to the first line, per net."
 puts $out [format "%-31s %26s %27s" "" "largest delay of each net" "every driver-load pair"]
 puts $out [format "%-31s %8s %8s %8s %9s %8s %8s" "estimate       reference" median p95 signed median p95 signed]
 foreach line $result_lines {
   puts $out $line
 }
 puts $out ""
-puts $out "Largest delay of each net, global route against extraction, by fanout"
-puts $out "(last column: median signed error against split segments)"
+puts $out "Largest delay of each net, first line by fanout"
+puts $out "(last column: median signed error against the coupling split)"
 puts $out [format "%-12s %6s %8s %8s %8s %10s" loads nets median p95 signed split]
 foreach line $fanout_lines {
+  puts $out $line
+}
+puts $out ""
+puts $out "Fanout bounds: routed signal nets over each bound, buffers for trees within it,"
+puts $out "and the first line over the compared nets within it"
+puts $out [format "%-6s %8s %8s %8s %8s %8s %8s" bound over buffers nets median p95 signed]
+foreach line $bound_lines {
   puts $out $line
 }
 puts $out ""

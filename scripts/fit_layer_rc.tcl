@@ -148,6 +148,28 @@ proc read_layer_rc {file} {
   return $values
 }
 
+# Read the wire delay factor of a layer RC file, 1.0 when it has none
+proc read_wire_delay_factor {file} {
+  set in [open $file r]
+  set factor 1.0
+  while {[gets $in line] >= 0} {
+    regexp {^\s*set\s+::layer_rc_wire_delay_factor\s+(\S+)} $line -> factor
+  }
+  close $in
+  return $factor
+}
+
+# Routed length of a net by layer number, kept from the first call
+# The extraction in straight_segments reorders every wire, which changes
+# drt::route_layer_lengths slightly, so each net's lengths are taken once.
+proc layer_lengths {net wire} {
+  set id [$net getId]
+  if {![info exists ::route_lengths($id)]} {
+    set ::route_lengths($id) [drt::route_layer_lengths $wire]
+  }
+  return $::route_lengths($id)
+}
+
 # Solve a least-squares system from its normal equations
 proc solve_normal {matrix vector} {
   set n [llength $vector]
@@ -186,8 +208,8 @@ proc solve_normal {matrix vector} {
 # Every routed signal and clock net gives one row: its wire length on M2 to
 # M7 against its total extracted capacitance, and against its total extracted
 # resistance less the cut resistance of its vias. The result is a dict of
-# layer to {R kohm/um, C fF/um, length um, R error, C error}, with standard
-# errors of the fit, and statistics under the key "fit".
+# layer to {R kohm/um, C fF/um, length um, R error, C error, nets}, with
+# standard errors of the fit, and statistics under the key "fit".
 proc fit_layer_rc {block nets} {
   set tech [$block getTech]
   set dbu [$block getDbUnitsPerMicron]
@@ -225,7 +247,7 @@ proc fit_layer_rc {block nets} {
       incr missing
       continue
     }
-    set lengths [drt::route_layer_lengths $wire]
+    set lengths [layer_lengths $net $wire]
     set x {}
     foreach number $routing {
       lappend x [expr {[lindex $lengths $number] / double($dbu)}]
@@ -264,6 +286,7 @@ proc fit_layer_rc {block nets} {
 
   # Measure residuals and spread
   set length_sum $zero
+  set net_count [lrepeat $size 0]
   set r_sum 0.0
   set c_sum 0.0
   set r_residual 0.0
@@ -276,6 +299,9 @@ proc fit_layer_rc {block nets} {
       set r_model [expr {$r_model + [lindex $x $i] * [lindex $r_fit $i]}]
       set c_model [expr {$c_model + [lindex $x $i] * [lindex $c_fit $i]}]
       lset length_sum $i [expr {[lindex $length_sum $i] + [lindex $x $i]}]
+      if {[lindex $x $i] > 0.0} {
+        lset net_count $i [expr {[lindex $net_count $i] + 1}]
+      }
     }
     set r_sum [expr {$r_sum + $wire_r}]
     set c_sum [expr {$c_sum + $total_c}]
@@ -301,7 +327,7 @@ proc fit_layer_rc {block nets} {
     lset unit $i 1.0
     set diagonal [lindex [solve_normal $xx $unit] $i]
     dict set result [lindex $layers $i] [list [lindex $r_fit $i] [lindex $c_fit $i] [lindex $length_sum $i] \
-      [expr {sqrt($r_variance * $diagonal)}] [expr {sqrt($c_variance * $diagonal)}]]
+      [expr {sqrt($r_variance * $diagonal)}] [expr {sqrt($c_variance * $diagonal)}] [lindex $net_count $i]]
   }
   dict set result fit [dict create nets $used missing $missing \
     r_squared_r [expr {1.0 - $r_residual / $r_spread}] \
@@ -332,7 +358,7 @@ proc fit_route_overhead {block extracted estimated min_length_um} {
     if {[$net getSigType] ne "SIGNAL"} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    set lengths [drt::route_layer_lengths $wire]
+    set lengths [layer_lengths $net $wire]
     set x {}
     foreach number $routing {
       lappend x [expr {[lindex $lengths $number] / double($dbu)}]
@@ -370,6 +396,396 @@ proc fit_route_overhead {block extracted estimated min_length_um} {
   return $result
 }
 
+# Measure the straight segments of each layer
+# A SPEF names no layer, so the database is extracted again with the flow's
+# command and the segments are read back from it. Every net must agree with
+# the given SPEF in total resistance and capacitance, or that SPEF is not
+# this database's extraction. A segment counts when it is wire on one layer
+# in one direction, without a via, on a signal net (the clock nets carry a
+# non-default rule). The result is a dict of layer to a dict of net to
+# {length um, R kohm, C fF, segments}.
+proc straight_segments {block nets rules} {
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      layer_lengths $net $wire
+    }
+  }
+  define_process_corner -ext_model_index 0 fit
+  extract_parasitics -ext_model_file $rules
+  set dbu [$block getDbUnitsPerMicron]
+  set decoder [odb::dbWireDecoder]
+  set result [dict create]
+  set mismatched {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set name [string map {\\ {}} [$net getName]]
+
+    # Compare the totals with the SPEF
+    set rsegs [$net getRSegs]
+    set total_r 0.0
+    set total_c 0.0
+    foreach rseg $rsegs {
+      set total_r [expr {$total_r + 1e-3 * [$rseg getResistance 0]}]
+      set total_c [expr {$total_c + [$rseg getCapacitance 0 1.0]}]
+    }
+    if {![dict exists $nets $name]} {
+      lappend mismatched "$name is not in the SPEF"
+      continue
+    }
+    set spef_r 0.0
+    foreach {a b value} [dict get $nets $name res] {
+      set spef_r [expr {$spef_r + $value}]
+    }
+    set spef_c [dict get $nets $name cap]
+    if {abs($total_r - $spef_r) > 1e-3 * $spef_r + 1e-6 || abs($total_c - $spef_c) > 1e-3 * $spef_c + 1e-5} {
+      lappend mismatched [format "%s has %.4g kohm and %.4g fF, the SPEF %.4g kohm and %.4g fF" \
+        $name $total_r $total_c $spef_r $spef_c]
+      continue
+    }
+    if {[$net getSigType] ne "SIGNAL"} continue
+
+    # Decode the wire into shapes, each with the junction it continues from
+    set shapes [dict create]
+    $decoder begin $wire
+    set layer ""
+    set previous ""
+    set x ""
+    set y ""
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      set id [$decoder getJunctionId]
+      if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE]} {
+        set layer [[$decoder getLayer] getName]
+        set previous [expr {$op == $odb::dbWireDecoder_PATH ? "" : [$decoder getJunctionValue]}]
+        set x ""
+      } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        if {$op == $odb::dbWireDecoder_POINT} {
+          lassign [$decoder getPoint] next_x next_y
+        } else {
+          lassign [$decoder getPoint_ext] next_x next_y
+        }
+        if {$x eq ""} {
+          dict set shapes $id [list start $layer 0 "" $previous]
+        } else {
+          set direction [expr {$next_x != $x ? "x" : "y"}]
+          dict set shapes $id [list wire $layer [expr {abs($next_x - $x) + abs($next_y - $y)}] $direction $previous]
+        }
+        set previous $id
+        set x $next_x
+        set y $next_y
+      } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+        set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        set bottom [[$via getBottomLayer] getName]
+        dict set shapes $id [list via $layer 0 "" $previous]
+        set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
+        set previous $id
+      } elseif {$op == $odb::dbWireDecoder_RECT} {
+        dict set shapes $id [list rect $layer 0 "" $previous]
+      }
+    }
+
+    # Walk each segment between inner nodes back to its source node
+    foreach rseg $rsegs {
+      set source [$rseg getSourceCapNode]
+      if {![$source isInternal]} continue
+      set source_id [$source getNode]
+      set id [$rseg getShapeId]
+      set kinds {}
+      set length 0
+      while {$id ne "" && $id != $source_id && [dict exists $shapes $id]} {
+        lassign [dict get $shapes $id] kind layer shape_length direction previous
+        if {$kind ne "start"} {
+          lappend kinds $kind $layer $direction
+          incr length $shape_length
+        }
+        set id $previous
+      }
+      if {$id eq "" || $id != $source_id || $length == 0} continue
+      set kinds [lsort -unique [lmap {kind layer direction} $kinds {list $kind $layer $direction}]]
+      if {[llength $kinds] != 1 || [lindex $kinds 0 0] ne "wire"} continue
+      set layer [lindex $kinds 0 1]
+      set row [expr {[dict exists $result $layer $name] ? [dict get $result $layer $name] : {0.0 0.0 0.0 0}}]
+      lassign $row sum_length sum_r sum_c count
+      dict set result $layer $name [list [expr {$sum_length + $length / double($dbu)}] \
+        [expr {$sum_r + 1e-3 * [$rseg getResistance 0]}] [expr {$sum_c + [$rseg getCapacitance 0 1.0]}] [incr count]]
+    }
+  }
+  if {[llength $mismatched]} {
+    error "[llength $mismatched] nets differ from the SPEF, first [lindex $mismatched 0]"
+  }
+  return $result
+}
+
+# Sum the straight segments of one layer
+# Returns {R kohm/um, C fF/um, length um, R error, C error, nets, segments},
+# the errors taken over nets, since segments of one net share their
+# surroundings.
+proc segment_values {per_net} {
+  set length 0.0
+  set r 0.0
+  set c 0.0
+  set count 0
+  dict for {name row} $per_net {
+    lassign $row net_length net_r net_c net_count
+    set length [expr {$length + $net_length}]
+    set r [expr {$r + $net_r}]
+    set c [expr {$c + $net_c}]
+    incr count $net_count
+  }
+  set nets [dict size $per_net]
+  if {$nets < 2} {
+    return {}
+  }
+  set r_per_um [expr {$r / $length}]
+  set c_per_um [expr {$c / $length}]
+  set r_spread 0.0
+  set c_spread 0.0
+  dict for {name row} $per_net {
+    lassign $row net_length net_r net_c
+    set r_spread [expr {$r_spread + ($net_r - $r_per_um * $net_length) ** 2}]
+    set c_spread [expr {$c_spread + ($net_c - $c_per_um * $net_length) ** 2}]
+  }
+  set scale [expr {sqrt($nets / ($nets - 1.0)) / $length}]
+  return [list $r_per_um $c_per_um $length [expr {$scale * sqrt($r_spread)}] [expr {$scale * sqrt($c_spread)}] \
+    $nets $count]
+}
+
+# Take a sparsely used layer's values from its straight segments
+# A layer with less than share_limit of the fitted wire adds too little to
+# any net's total for the per-net fit to resolve, so its R and C are the sums
+# over its straight segments instead. The fit's entries gain a last element,
+# the source of the values, "nets" or "segments".
+proc apply_segments {fit segments {share_limit 0.02}} {
+  set total 0.0
+  dict for {layer values} $fit {
+    if {$layer eq "fit"} continue
+    set total [expr {$total + [lindex $values 2]}]
+  }
+  dict for {layer values} $fit {
+    if {$layer eq "fit"} continue
+    set source nets
+    if {[lindex $values 2] < $share_limit * $total} {
+      if {![dict exists $segments $layer] || [llength [set summed [segment_values [dict get $segments $layer]]]] == 0} {
+        error "$layer carries [format %.0f [lindex $values 2]] um, but fewer than two nets have straight segments on it"
+      }
+      set values [lrange $summed 0 5]
+      set source segments
+    }
+    dict set fit $layer [concat $values $source]
+  }
+  return $fit
+}
+
+# Find the Liberty capacitance of every connected input pin
+# Returns the pin capacitances by instance:pin and the count of pins without
+# a Liberty pin.
+proc load_pin_caps {block} {
+  set lib_caps [dict create]
+  set pin_caps [dict create]
+  set no_liberty 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+      set pin [[$iterm getMTerm] getName]
+      if {![dict exists $lib_caps $master/$pin]} {
+        set lib_pin [get_lib_pins -quiet */$master/$pin]
+        if {[llength $lib_pin]} {
+          dict set lib_caps $master/$pin [get_property [lindex $lib_pin 0] capacitance]
+        } else {
+          dict set lib_caps $master/$pin ""
+        }
+      }
+      set value [dict get $lib_caps $master/$pin]
+      if {$value eq ""} {
+        incr no_liberty
+      } else {
+        dict set pin_caps $inst_name:$pin $value
+      }
+    }
+  }
+  return [list $pin_caps $no_liberty]
+}
+
+# Find the routed signal nets over a length
+# Returns a list of net name and routed length, and the count of shorter nets.
+proc long_signal_nets {block min_length_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set routing {}
+  foreach layer [[$block getTech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      lappend routing [$layer getNumber]
+    }
+  }
+  set selected {}
+  set short_count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set lengths [layer_lengths $net $wire]
+    set length 0
+    foreach number $routing {
+      incr length [lindex $lengths $number]
+    }
+    set length [expr {$length / double($dbu)}]
+    if {$length <= $min_length_um} {
+      incr short_count
+      continue
+    }
+    lappend selected [string map {\\ {}} [$net getName]] $length
+  }
+  return [list $selected $short_count]
+}
+
+# Add capacitance to a node
+proc add_cap {variable node value} {
+  upvar 1 $variable cap
+  if {[dict exists $cap $node]} {
+    set value [expr {[dict get $cap $node] + $value}]
+  }
+  dict set cap $node $value
+}
+
+# Elmore delay from the driver to each load of one net, in ps
+# Coupling capacitance is grounded at this net's node. A loop in the network
+# is cut where the search from the driver meets it, and counted. With split
+# set, half of each node's coupling capacitance moves to the node above it,
+# which spreads it over its segment as the ground capacitance already is.
+# The node capacitance must add up to the net's total when asked. The
+# global-route estimate is not asked, because it writes totals about 0.02 fF
+# per pin above the sum of its nodes.
+proc elmore_delays {data pin_caps {split 0} {check_total 1}} {
+  set cap [dict create]
+  foreach {node value} [dict get $data caps] {
+    add_cap cap $node $value
+  }
+  set adjacent [dict create]
+  foreach {a b value} [dict get $data res] {
+    dict lappend adjacent $a [list $b $value]
+    dict lappend adjacent $b [list $a $value]
+  }
+  set coupling [dict create]
+  foreach {a b value} [dict get $data couplings] {
+    set node [expr {[dict exists $adjacent $a] ? $a : $b}]
+    add_cap coupling $node $value
+  }
+  set total 0.0
+  foreach value [concat [dict values $cap] [dict values $coupling]] {
+    set total [expr {$total + $value}]
+  }
+  if {$check_total && abs($total - [dict get $data cap]) > 1e-3 * [dict get $data cap] + 1e-6} {
+    return [list error "node capacitance sums to $total fF, not the net's [dict get $data cap] fF"]
+  }
+  set drivers {}
+  set loads {}
+  foreach entry [dict get $data conn] {
+    lassign $entry token name direction
+    switch -- $direction {
+      IO - PI { lappend drivers $token }
+      II - PO { lappend loads $token $name }
+      default { return [list error "pin $name has direction $direction"] }
+    }
+  }
+  if {[llength $drivers] != 1} {
+    return [list error "[llength $drivers] drivers"]
+  }
+  set driver [lindex $drivers 0]
+  if {![dict exists $adjacent $driver]} {
+    return [list error "driver is not in the resistor network"]
+  }
+
+  # Order the nodes from the driver
+  set order [list $driver]
+  set parent [dict create $driver {}]
+  set loops 0
+  for {set i 0} {$i < [llength $order]} {incr i} {
+    set node [lindex $order $i]
+    foreach edge [dict get $adjacent $node] {
+      lassign $edge next value
+      if {[dict exists $parent $next]} {
+        if {[lindex [dict get $parent $node] 0] ne $next} { incr loops }
+        continue
+      }
+      dict set parent $next [list $node $value]
+      lappend order $next
+    }
+  }
+
+  # Place the node capacitance, then add the load pins
+  set down [dict create]
+  foreach node $order {
+    dict set down $node 0.0
+  }
+  foreach node $order {
+    set value [expr {[dict exists $cap $node] ? [dict get $cap $node] : 0.0}]
+    set shared [expr {[dict exists $coupling $node] ? [dict get $coupling $node] : 0.0}]
+    set up [lindex [dict get $parent $node] 0]
+    if {$split && $up ne ""} {
+      dict set down $up [expr {[dict get $down $up] + 0.5 * $shared}]
+      set shared [expr {0.5 * $shared}]
+    }
+    dict set down $node [expr {[dict get $down $node] + $value + $shared}]
+  }
+  foreach {token name} $loads {
+    if {[dict exists $pin_caps $name] && [dict exists $down $token]} {
+      dict set down $token [expr {[dict get $down $token] + [dict get $pin_caps $name]}]
+    }
+  }
+
+  # Sum the downstream capacitance, then the delays
+  for {set i [expr {[llength $order] - 1}]} {$i > 0} {incr i -1} {
+    set node [lindex $order $i]
+    set up [lindex [dict get $parent $node] 0]
+    dict set down $up [expr {[dict get $down $up] + [dict get $down $node]}]
+  }
+  set delay [dict create $driver 0.0]
+  foreach node [lrange $order 1 end] {
+    lassign [dict get $parent $node] up value
+    dict set delay $node [expr {[dict get $delay $up] + $value * [dict get $down $node]}]
+  }
+  set result [dict create]
+  foreach {token name} $loads {
+    if {![dict exists $delay $token]} {
+      return [list error "load $name is not connected to the driver"]
+    }
+    dict set result $name [dict get $delay $token]
+  }
+  return [list ok $result [expr {$loops / 2}]]
+}
+
+# Percentile of a sorted list
+proc percentile {values fraction} {
+  set index [expr {max(0, int(ceil($fraction * [llength $values])) - 1)}]
+  return [lindex $values $index]
+}
+
+# Measure the wire delay factor of the extraction
+# OpenRCX splits a segment's ground capacitance between its two nodes but
+# puts its coupling capacitance on the node farther from the driver, while
+# the estimate splits all of it. The factor is the median, over the given
+# nets, of each net's largest delay as extracted over the same with the
+# coupling split. Both arguments map a net to its loads' delays.
+proc wire_delay_factor {extracted split} {
+  set ratios {}
+  dict for {name loads} $extracted {
+    if {![dict exists $split $name]} continue
+    set largest [tcl::mathfunc::max {*}[dict values $loads]]
+    set largest_split [tcl::mathfunc::max {*}[dict values [dict get $split $name]]]
+    if {$largest_split > 0.0} {
+      lappend ratios [expr {$largest / $largest_split}]
+    }
+  }
+  if {[llength $ratios] == 0} {
+    error "no net to measure the wire delay factor on"
+  }
+  return [list [percentile [lsort -real $ratios] 0.5] [llength $ratios]]
+}
+
 # Stop here when sourced for the procedures only
 if {[info exists ::layer_rc_procedures_only]} return
 
@@ -401,7 +817,7 @@ puts "fit_layer_rc: reading $::env(RC_SPEF)"
 set nets [read_spef_nets $::env(RC_SPEF)]
 puts "fit_layer_rc: [dict size $nets] nets in the SPEF"
 
-# Fit and report
+# Fit every layer over the nets
 set fit [fit_layer_rc $block $nets]
 set stats [dict get $fit fit]
 puts [format "fit_layer_rc: %d nets, %d routed nets not in the SPEF, R2 %.4f for R and %.4f for C" \
@@ -414,11 +830,38 @@ if {[dict get $stats other_layer_um] > 0} {
   puts stderr "fit_layer_rc: signal wires on M1, M8 or M9, which the fit leaves out"
   exit 1
 }
-puts [format "%-6s %12s %10s %12s %10s %12s" layer "R kohm/um" "R error" "C fF/um" "C error" "length um"]
+
+# Fit the sparsely used layers from their straight segments
+puts "fit_layer_rc: extract_parasitics for the straight segments"
+if {[catch {straight_segments $block $nets $::platform_kit/rcx_patterns.rules} segments]} {
+  puts stderr "fit_layer_rc: $segments"
+  exit 1
+}
+set net_fit $fit
+if {[catch {apply_segments $fit $segments} fit]} {
+  puts stderr "fit_layer_rc: $fit"
+  exit 1
+}
+puts [format "%-6s %-36s %-46s %s" "" "fit over nets" "straight segments of signal nets" ""]
+puts [format "%-6s %11s %11s %7s %5s %11s %11s %7s %6s %5s %s" layer "R kohm/um" "C fF/um" um nets \
+  "R kohm/um" "C fF/um" um count nets used]
 dict for {layer values} $fit {
   if {$layer eq "fit"} continue
+  lassign [dict get $net_fit $layer] r c length r_error c_error net_count
+  set line [format "%-6s %11.5e %11.5e %7.0f %5d" $layer $r $c $length $net_count]
+  if {[dict exists $segments $layer] && [llength [set summed [segment_values [dict get $segments $layer]]]]} {
+    lassign $summed r c length r_error c_error net_count count
+    append line [format " %11.5e %11.5e %7.0f %6d %5d" $r $c $length $count $net_count]
+  } else {
+    append line [format " %11s %11s %7s %6s %5s" - - - - -]
+  }
+  puts "$line [lindex $values end]"
+}
+dict for {layer values} $fit {
+  if {$layer eq "fit" || [lindex $values end] ne "segments"} continue
   lassign $values r c length r_error c_error
-  puts [format "%-6s %12.5e %10.2e %12.5e %10.2e %12.0f" $layer $r $r_error $c $c_error $length]
+  puts [format "fit_layer_rc: %s from its straight segments, standard error %.2f%% in R and %.1f%% in C" \
+    $layer [expr {100 * $r_error / $r}] [expr {100 * $c_error / $c}]]
 }
 
 # Estimate on the stored global routes with the wire values
@@ -446,14 +889,34 @@ set estimated [read_spef_nets $estimate_spef]
 file delete $estimate_spef
 
 # Fit the resistance the detailed routes add per layer
-set overhead [fit_route_overhead $block $nets $estimated 20.0]
-puts "fit_layer_rc: route overhead over [dict get $overhead nets] nets over 20 um"
+set min_length_um 20.0
+set overhead [fit_route_overhead $block $nets $estimated $min_length_um]
+puts "fit_layer_rc: route overhead over [dict get $overhead nets] nets over $min_length_um um"
 puts [format "%-6s %12s %12s %8s" layer "wire R" "overhead" share]
 foreach layer {M2 M3 M4 M5 M6 M7} {
   set r [lindex [dict get $fit $layer] 0]
   set extra [dict get $overhead $layer]
   puts [format "%-6s %12.5e %12.5e %+7.1f%%" $layer $r $extra [expr {100 * $extra / $r}]]
 }
+
+# Measure the wire delay factor over the same nets
+lassign [load_pin_caps $block] pin_caps no_liberty
+lassign [long_signal_nets $block $min_length_um] selected short_count
+set extracted_delays [dict create]
+set split_delays [dict create]
+foreach {name length} $selected {
+  set data [dict get $nets $name]
+  set outcome [elmore_delays $data $pin_caps]
+  set split_outcome [elmore_delays $data $pin_caps 1]
+  if {[lindex $outcome 0] ne "ok" || [lindex $split_outcome 0] ne "ok"} {
+    puts stderr "fit_layer_rc: $name: [lindex $outcome 1] [lindex $split_outcome 1]"
+    exit 1
+  }
+  dict set extracted_delays $name [lindex $outcome 1]
+  dict set split_delays $name [lindex $split_outcome 1]
+}
+lassign [wire_delay_factor $extracted_delays $split_delays] factor factor_nets
+puts [format "fit_layer_rc: wire delay factor %.4f over %d nets" $factor $factor_nets]
 
 # Write the layer RC file
 # M1, the vias and the wire RC for placement stay at the platform's values.
@@ -467,7 +930,14 @@ if {[info exists ::env(RC_SOURCE)]} {
 puts $out "# M2 to M7 are fitted to $fit_source"
 puts $out [format "# over %d nets (R2 %.4f for R, %.4f for C). The other lines are the platform's setRC.tcl." \
   [dict get $stats nets] [dict get $stats r_squared_r] [dict get $stats r_squared_c]]
-puts $out [format "# The resistance of M2 to M7 is the wire value plus the overhead (kohm/um) that the detailed routes\n# of %d nets over 20 um add to their global routes, mostly by via hops." [dict get $overhead nets]]
+dict for {layer values} $fit {
+  if {$layer eq "fit" || [lindex $values end] ne "segments"} continue
+  lassign [segment_values [dict get $segments $layer]] r c length r_error c_error net_count count
+  puts $out [format "# %s carries too little wire for that fit and is the sum of its %d straight segments\n# (%.0f um on %d nets)." \
+    $layer $count $length $net_count]
+}
+puts $out [format "# The resistance of M2 to M7 is the wire value plus the overhead (kohm/um) that the detailed routes\n# of %d nets over %.0f um add to their global routes, mostly by via hops." \
+  [dict get $overhead nets] $min_length_um]
 puts $out ""
 puts $out "# Set the fitted layers and the platform's values"
 foreach line $wire_lines {
@@ -483,5 +953,12 @@ foreach line $wire_lines {
   }
   puts $out $line
 }
+puts $out ""
+puts $out "# Wire delay factor of the extraction, not applied by the flow"
+puts $out "# The extraction puts each segment's coupling capacitance on its far node and the estimate"
+puts $out [format "# splits it, which makes extracted wire delays longer by this median over %d nets." $factor_nets]
+puts $out "# The flow's global-route estimate of data paths is already slower than sign-off's at the"
+puts $out "# median (doc/margins.rst), so the factor is left out of its timing."
+puts $out [format "# wire delay factor %.4f" $factor]
 close $out
 puts "fit_layer_rc: wrote $::env(RC_OUTPUT)"
