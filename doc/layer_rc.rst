@@ -212,7 +212,29 @@ path resistance error for a quarter fewer buffers than a bound of 8, which
 would gain only 0.4 points at the median. The bound belongs with the flow's
 own settings, as ``set_max_fanout 10 [current_design]`` before
 ``repair_design`` in placement and global route, and not in the sign-off
-constraints. No run has used it yet.
+constraints.
+
+The bound was tried on the placement of the 52% outline (r11's floorplan and
+netlist, ``place.tcl`` with the bound added). Placement then buffered the
+nets above 10 loads with chains of ``BUFx2`` and ``BUFx6f``. The worst path
+ran from the posting input's read pointer through six of them (363 ps of
+buffer delay), and ``result_valid`` from the core's synchronised reset
+through four (342 ps):
+
+=========================  ===============  ===============
+Placement                  r11, no bound    Bound of 10
+=========================  ===============  ===============
+Standard cells             63,365           68,120
+Cell area                  9,603.5 um2      9,812.6 um2
+Utilization                52.20%           52.65%
+Setup WNS at SS            -6.6 ps          -35.9 ps
+Setup TNS at SS            -9.5 ps          -117.4 ps
+=========================  ===============  ===============
+
+Because the model above predicts no better than 15% at the median and 40%
+at the 95th percentile with the bound, against a setup loss that the later
+stages would have to repair on the paths that already bind, the bound was
+not carried into the routed runs.
 
 Rerunning the fit
 -----------------
