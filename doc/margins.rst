@@ -59,7 +59,11 @@ both corners in this session and over one in sign-off's.
 Setup margins
 -------------
 
-A stage's cost is the 95th percentile of the per-endpoint loss, the larger of runs r09 and r10. Each setup
+A stage's cost is the 95th percentile of the per-endpoint loss, the largest of runs r09, r10 and r11. Runs r09
+and r10 estimated wires with the platform's layer values and r11 with the values fitted to r07
+(``doc/layer_rc.rst``), whose global-route estimate is faster than sign-off's: r11 lost 29.7 ps at the 95th
+percentile from global route to sign-off, against 5.3 ps in r10, and every stage now carries the fitted values.
+Each setup
 margin is the stage's cost to sign-off rounded up to the next 5 ps, or 0 where the stage costs nothing. You
 should give it to the stage's ``repair_timing -setup`` as ``-setup_margin``. The routed stage has no repair of
 its own, so its margin applies to an ECO repair on the routed database's extraction.
@@ -75,20 +79,21 @@ its own, so its margin applies to an ECO repair on the routed database's extract
      - Main cause
    * - Placement
      - 49.8
-     - 48.4
-     - 50
+     - 72.8
+     - 75
      - The clock tree adds skew and the derates on the branches that a path does not share, 53 to 54 ps at
-       the median.
+       the median (r10), and the fitted layer values make the placement estimate faster (r11).
    * - Clock tree
-     - 35.5
-     - 18.0
-     - 20
-     - Routed data wires are slower than the placement estimate for some paths.
+     - 41.9
+     - 37.3
+     - 40
+     - Routed data wires are slower than the placement estimate for some paths (r11).
    * - Global route
-     - 9.0
-     - 5.3
-     - 10
-     - Ring port paths lose against the reference register of their budget (see below).
+     - 29.7
+     - 29.7
+     - 30
+     - With the fitted layer values the extracted data paths are slower than the estimate, by 24.8 ps at the
+       95th percentile (r11).
    * - Detailed route
      - 2.2
      - 2.2
@@ -162,9 +167,9 @@ delay by the difference during hold repair.
      - Port hold margin (ps)
      - Largest loss under 20 ps, register paths and port paths
    * - Clock tree
-     - 10
+     - 15
      - 25
-     - 9.5 ps and 22.7 ps (r10, ``scan_in[9]``)
+     - 12.1 ps (r11) and 22.7 ps (r10, ``scan_in[9]``)
    * - Global route
      - 10
      - 15

@@ -241,11 +241,11 @@ report_stage cts_taps [list macro_lead_ff_ps [report_macro_lead cts_taps]]
 
 # Repair setup, then hold, each with the stage's margin
 # The margins cover what the routes and extraction change after this stage
-# (doc/margins.rst): 20 ps of setup, 10 ps of hold, and 25 ps of hold on
+# (doc/margins.rst): 40 ps of setup, 15 ps of hold, and 25 ps of hold on
 # paths from input ports.
-repair_timing -setup -setup_margin 20 -repair_tns 100
-read_port_budgets 15
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 40 -repair_tns 100
+read_port_budgets 10
+repair_timing -hold -hold_margin 15
 read_port_budgets
 
 # Legalize and connect supplies

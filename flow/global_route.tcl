@@ -34,7 +34,7 @@ report_stage grt_initial [list macro_lead_ff_ps [report_macro_lead grt_initial]]
 
 # Repair on global-route parasitics
 # The margins cover what the detailed route and extraction change
-# (doc/margins.rst): 10 ps of setup, 10 ps of hold, and 15 ps of hold on
+# (doc/margins.rst): 30 ps of setup, 10 ps of hold, and 15 ps of hold on
 # paths from input ports. Slew and capacitance keep a 10% margin, because one
 # pin that was clean here reached 326.5 ps against the 320 ps limit once
 # extracted (run r09).
@@ -42,7 +42,7 @@ global_route -start_incremental
 release_test_mode
 repair_design -slew_margin 10 -cap_margin 10
 hold_test_mode
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 30 -repair_tns 100
 read_port_budgets 5
 repair_timing -hold -hold_margin 10
 read_port_budgets
