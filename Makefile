@@ -116,31 +116,52 @@ $(RUN_DIR)/8_route.odb: $(RUN_DIR)/route.sha $(RUN_DIR)/7_global_route.odb
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(LOG_DIR)/8_route.log flow/route.tcl
 
 # ECO round on the routed database
-# Sign-off's SPEF is read for each corner where it exists, and the routed
-# database is extracted where it does not. 'make final FINAL_INPUT=8_eco.odb'
-# then builds the final views from the result.
+# Sign-off's SPEF is read for each corner where it is newer than the routed
+# database, and the routed database is extracted otherwise. Only the nets
+# that the repair changes are rerouted, with every other net held as it was.
+# When no endpoint is below the margins, the stage copies its input. The
+# setup margin is the routed stage's (doc/margins.rst).
 ECO_SPEF_SS ?= $(BUILD)/signoff/saat_slice/parasitics/SS.spef
 ECO_SPEF_FF ?= $(BUILD)/signoff/saat_slice/parasitics/FF.spef
-ECO_SETUP_MARGIN_PS ?= 0
+ECO_SETUP_MARGIN_PS ?= 5
 ECO_HOLD_MARGIN_PS ?= 5
 export ECO_SPEF_SS ECO_SPEF_FF ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS
-.PHONY: eco
+.PHONY: eco eco-check eco-check-bad
 eco: $(RUN_DIR)/8_eco.odb
 
 $(RUN_DIR)/eco.sha: FORCE
 	@$(STAMP) $@ "$(ECO_SPEF_SS) $(ECO_SPEF_FF) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS)" \
-	  flow/common.tcl flow/multi_corner.tcl flow/eco.tcl flow/layer_rc_fitted.tcl $(FUNC_SDC)
+	  flow/common.tcl flow/multi_corner.tcl flow/eco.tcl flow/eco_route.tcl flow/layer_rc_fitted.tcl $(FUNC_SDC)
 
 $(RUN_DIR)/8_eco.odb: $(RUN_DIR)/eco.sha $(RUN_DIR)/8_route.odb
 	@mkdir -p $(LOG_DIR)
 	$(TIMED) -o $(LOG_DIR)/8_eco.time $(OPENROAD) -log $(LOG_DIR)/8_eco.log flow/eco.tcl
 
+# ECO wire check against the routed database
+OWN_CHECKS += eco-check
+eco-check: $(RUN_DIR)/8_eco.odb
+	CHECK_INPUT=$(RUN_DIR)/8_route.odb CHECK_OUTPUT=$< CHECK_DRC=$(RUN_DIR)/reports/eco_route_drc.rpt \
+	  CHECK_REPORT=$(RUN_DIR)/reports/eco_wires.txt \
+	  $(OPENROAD) -log $(LOG_DIR)/check_eco_wires.log scripts/check_eco_wires.tcl
+
+# The check is seen to fail on an extra jog in one clock net and on a router marker
+eco-check-bad: $(RUN_DIR)/8_eco.odb
+	CASE_INPUT=$< CASE_OUTPUT=$(RUN_DIR)/8_eco_bad_jog.odb \
+	  $(OPENROAD) -log $(LOG_DIR)/eco_bad_jog.log tests/cases/eco/extra_clock_jog.tcl
+	! CHECK_INPUT=$(RUN_DIR)/8_route.odb CHECK_OUTPUT=$(RUN_DIR)/8_eco_bad_jog.odb \
+	  CHECK_DRC=$(RUN_DIR)/reports/eco_route_drc.rpt CHECK_REPORT=$(RUN_DIR)/reports/eco_wires_bad_jog.txt \
+	  $(OPENROAD) -log $(LOG_DIR)/check_eco_wires_bad_jog.log scripts/check_eco_wires.tcl
+	grep -q '^changed but not touched: ' $(RUN_DIR)/reports/eco_wires_bad_jog.txt
+	! CHECK_INPUT=$(RUN_DIR)/8_route.odb CHECK_OUTPUT=$< CHECK_DRC=tests/cases/eco/route_drc_one_marker.rpt \
+	  CHECK_REPORT=$(RUN_DIR)/reports/eco_wires_bad_marker.txt \
+	  $(OPENROAD) -log $(LOG_DIR)/check_eco_wires_bad_marker.log scripts/check_eco_wires.tcl
+	grep -q '^router markers  *1$$' $(RUN_DIR)/reports/eco_wires_bad_marker.txt
+	rm -f $(RUN_DIR)/8_eco_bad_jog.odb
+
 # Final views: database, DEF, netlist, SPEF and GDS
-# FINAL_INPUT is the routed database, or the ECO stage's output with
-# FINAL_INPUT=8_eco.odb. The ECO stage is not in the default build yet,
-# because its detailed route of the full layout left 74 spacing markers on
-# clock nets that it had not changed (run r10).
-FINAL_INPUT ?= 8_route.odb
+# FINAL_INPUT is the ECO stage's output, or the routed database with
+# FINAL_INPUT=8_route.odb.
+FINAL_INPUT ?= 8_eco.odb
 export FINAL_INPUT
 FINAL_VIEWS := $(RUN_DIR)/9_final.odb $(RUN_DIR)/9_final.def $(RUN_DIR)/9_final.v
 final: $(RUN_DIR)/9_final.gds

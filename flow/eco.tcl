@@ -34,7 +34,7 @@ if {[info exists ::env(ECO_EXTRACT_TO)]} {
   exit 0
 }
 
-# Extract where sign-off's SPEF is missing
+# Extract where sign-off's SPEF is missing or older than the routed database
 set extracted $::run_dir/8_eco_input.spef
 set spef_files {}
 foreach corner {ss ff} {
@@ -43,7 +43,8 @@ foreach corner {ss ff} {
     progress "$spef not found, $corner takes the extraction of $input"
     set spef $extracted
   } elseif {[file mtime $spef] < [file mtime $input]} {
-    fail "eco: $spef is older than $input, so it was not extracted from it"
+    progress "$spef is older than $input, $corner takes the extraction of $input"
+    set spef $extracted
   }
   dict set spef_files $corner $spef
 }
@@ -182,6 +183,7 @@ dict for {corner row} $before {
 if {!$below} {
   file copy -force $input $output
   file mtime $output [clock seconds]
+  close [open $::report_dir/eco_route_drc.rpt w]
   progress "no endpoint below the margins, so $output is a copy of $input"
   exit 0
 }
@@ -218,7 +220,10 @@ lassign [snapshot] cells_before nets_before
 progress "fillers removed, incremental global route started"
 
 # Repair setup, then hold
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+# Setup is repaired by sizing, Vt and pin swaps only. Buffering, buffer
+# removal and cloning build new nets from the global routes, which no longer
+# match the routed nets (RSZ-0074 in run r11).
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning
 progress "setup repaired"
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 progress "hold repaired"
@@ -293,21 +298,15 @@ foreach inst [$block getInsts] {
 progress "$moved unchanged cells moved, [dict size $touched] nets touched"
 
 # Remove the wires of touched nets
-proc destroy_wires {names} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
+set destroyed 0
+dict for {name flag} $touched {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
-  return $count
 }
-progress "[destroy_wires [dict keys $touched]] wires destroyed"
+progress "$destroyed wires destroyed"
 
 # Close the round
 if {[catch {global_route -end_incremental -congestion_report_file $::report_dir/eco_congestion.rpt} message]} {
@@ -315,8 +314,9 @@ if {[catch {global_route -end_incremental -congestion_report_file $::report_dir/
 }
 progress "incremental global route done"
 
-# Fill the rows again before detailed routing
-# The decap cells carry M1 obstructions, so the router must see them.
+# Fill the rows again
+# The decap cells carry M1 obstructions, so the router must see them. The
+# fill comes out as it was in every row that no changed cell touches.
 array set vt_tag {LVT L RVT R SLVT SL}
 set fillers {}
 foreach vt $::platform_vt_list {
@@ -329,77 +329,159 @@ check_placement -verbose
 connect_supplies
 progress "rows filled"
 
-# Find the nets named in router messages
-proc nets_in_messages {text id} {
-  set block [ord::get_db_block]
-  set names {}
-  foreach line [split $text \n] {
-    if {[string first $id $line] < 0} continue
-    foreach token [regexp -all -inline {[^\s(),:;]+} $line] {
-      set token [string trimright $token .]
-      set net [$block findNet $token]
-      if {$net eq "NULL"} {
-        set term [$block findITerm $token]
-        if {$term ne "NULL"} { set net [$term getNet] }
+# Write the patched layout and the global routes of the touched nets
+set route_def $::run_dir/8_eco_unrouted.def
+set route_nets $::run_dir/8_eco_nets.txt
+set route_guides $::run_dir/8_eco_guides.txt
+set route_wires $::run_dir/8_eco_wires.txt
+write_def $route_def
+set out [open $route_nets w]
+puts $out [join [lsort [dict keys $touched]] \n]
+close $out
+set out [open $route_guides w]
+set unguided 0
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  set guides [$net getGuides]
+  if {![llength $guides]} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { incr unguided }
+    continue
+  }
+  puts $out $name
+  puts $out "("
+  foreach guide $guides {
+    set box [$guide getBox]
+    puts $out "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+  }
+  puts $out ")"
+}
+close $out
+if {$unguided} {
+  fail "eco: $unguided touched nets have no global route"
+}
+progress "wrote $route_def and the global routes of [dict size $touched] nets"
+
+# Route the touched nets in a session of their own
+# That session holds every other net as special wiring, so their wires stay
+# exactly as routed.
+set route_start [clock seconds]
+set ::env(ECO_ROUTE_DEF) $route_def
+set ::env(ECO_ROUTE_NETS) $route_nets
+set ::env(ECO_ROUTE_GUIDES) $route_guides
+set ::env(ECO_ROUTE_WIRES) $route_wires
+set ::env(ECO_ROUTE_DRC) $::report_dir/eco_route_drc.rpt
+file delete $route_wires
+if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+    -log $::run_dir/logs/8_eco_route.log [file join [file dirname $eco_script] eco_route.tcl] >@ stdout 2>@ stderr} message]} {
+  fail "eco: detailed route of the touched nets: $message"
+}
+set route_seconds [expr {[clock seconds] - $route_start}]
+progress "touched nets routed in $route_seconds s"
+
+# Encode the routed wires of the touched nets
+# A path is opened once the next step shows whether it carries a rule.
+proc open_path {encoder record rule} {
+  global block tech ids
+  set layer [$tech findLayer [lindex $record end-1]]
+  set type [lindex $record end]
+  set arguments {}
+  if {$rule ne ""} {
+    lappend arguments [[$block findNonDefaultRule $rule] getLayerRule $layer]
+  }
+  switch -- [lindex $record 0] {
+    path { $encoder newPath $layer $type {*}$arguments }
+    junction { $encoder newPath [dict get $ids [lindex $record 1]] $type {*}$arguments }
+    short { $encoder newPathShort [dict get $ids [lindex $record 1]] $layer $type {*}$arguments }
+    vwire { $encoder newPathVirtualWire [dict get $ids [lindex $record 1]] $layer $type {*}$arguments }
+  }
+}
+set tech [ord::get_db_tech]
+set encoder [odb::dbWireEncoder]
+set encoded {}
+set in [open $route_wires r]
+set pending ""
+while {[gets $in record] >= 0} {
+  set step [lindex $record 0]
+  if {$pending ne ""} {
+    if {$step eq "rule"} {
+      open_path $encoder $pending [lindex $record 1]
+      set pending ""
+      continue
+    }
+    open_path $encoder $pending ""
+    set pending ""
+  }
+  switch -- $step {
+    net {
+      set name [lindex $record 1]
+      set net [$block findNet $name]
+      if {$net eq "NULL" || ![dict exists $touched $name] || [$net getWire] ne "NULL"} {
+        fail "eco: $route_wires names $name, which is not an unrouted touched net"
       }
-      if {$net eq "NULL" && [string match PIN/* $token]} {
-        set term [$block findBTerm [string range $token 4 end]]
-        if {$term ne "NULL"} { set net [$term getNet] }
+      $encoder begin [odb::dbWire_create $net]
+      set ids {}
+    }
+    path - junction - short - vwire {
+      set pending $record
+    }
+    point - point_ext {
+      lassign $record step id x y ext
+      if {$step eq "point"} {
+        dict set ids $id [$encoder addPoint $x $y]
+      } else {
+        dict set ids $id [$encoder addPoint $x $y $ext]
       }
-      if {$net ne "NULL" && ![$net isSpecial]} { lappend names [$net getName] }
+    }
+    via {
+      set via [$block findVia [lindex $record 2]]
+      if {$via eq "NULL"} { fail "eco: via [lindex $record 2] of $name is not in the database" }
+      dict set ids [lindex $record 1] [$encoder addVia $via]
+    }
+    tech_via {
+      set via [$tech findVia [lindex $record 2]]
+      if {$via eq "NULL"} { fail "eco: via [lindex $record 2] of $name is not in the technology" }
+      dict set ids [lindex $record 1] [$encoder addTechVia $via]
+    }
+    rect {
+      $encoder addRect {*}[lrange $record 1 4]
+    }
+    iterm {
+      $encoder addITerm [[$block findInst [lindex $record 1]] findITerm [lindex $record 2]]
+    }
+    bterm {
+      $encoder addBTerm [$block findBTerm [lindex $record 1]]
+    }
+    end {
+      $encoder end
+      dict set encoded [lindex $record 1] 1
+    }
+    default {
+      fail "eco: unknown step $step in $route_wires"
     }
   }
-  return [lsort -unique $names]
 }
+close $in
+file delete $route_def
+progress "wires of [dict size $encoded] touched nets encoded"
 
-# Route, removing the wires of nets without pin access and routing again
-# On a routed block the router can stop with DRT-1231 on nets that the ECO
-# did not touch. Their old wires block the access, so they are routed afresh.
-set drc_report $::report_dir/eco_route_drc.rpt
-file delete $drc_report
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  set blocked [nets_in_messages $log DRT-1231]
-  if {$message ne "DRT-1231" || ![llength $blocked] || $attempt == 3} {
-    fail "eco: detailed route, attempt $attempt: $message"
-  }
-  progress "detailed route attempt $attempt stopped on pin access of [llength $blocked] nets: [lrange $blocked 0 9]"
-  destroy_wires $blocked
-}
-unset log
-progress "detailed route done in $attempt attempts"
-
-# Fail on router markers, open nets and antenna violations
-proc check_routing {drc_report} {
-  if {[catch {drt::detailed_route_num_drvs} markers]} {
-    fail "eco: no router marker count: $markers"
-  }
-  puts "eco: $markers router markers"
-  if {$markers} {
-    fail "eco: $markers router markers, see $drc_report"
-  }
-  set open 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-      incr open
-      if {$open <= 10} { puts "unrouted net: [$net getName]" }
-    }
-  }
-  if {$open} {
-    fail "eco: $open nets unrouted"
-  }
-  set antennas [check_antennas -report_file $::report_dir/eco_antennas.txt]
-  if {$antennas} {
-    fail "eco: $antennas antenna violations, see $::report_dir/eco_antennas.txt"
+# Fail on open nets and antenna violations
+set open 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr open
+    if {$open <= 10} { puts "unrouted net: [$net getName]" }
   }
 }
-check_routing $drc_report
-progress "no router markers, open nets or antenna violations"
+if {$open} {
+  fail "eco: $open nets unrouted"
+}
+set antennas [check_antennas -report_file $::report_dir/eco_antennas.txt]
+if {$antennas} {
+  fail "eco: $antennas antenna violations, see $::report_dir/eco_antennas.txt"
+}
+progress "no open nets or antenna violations"
 
 # Write the database before extraction, which drops the router's patches
 connect_supplies
@@ -423,5 +505,5 @@ foreach corner {ss ff} {
 }
 hold_scan_enable
 report_stage eco [list cells_added [llength $fresh] cells_resized [llength $resized] cells_removed $removed \
-  nets_rerouted [dict size $touched] route_attempts $attempt macro_lead_ff_ps [report_macro_lead eco]]
+  nets_rerouted [dict size $touched] route_s $route_seconds macro_lead_ff_ps [report_macro_lead eco]]
 progress done
