@@ -118,6 +118,16 @@ stages that measure them; a dash means that the stage was not reached.
      - 67,531
      - 9,760
      - `r10-port-buffers-and-eco.rst`
+   * - r11
+     - sign-off; ECO on the routed database
+     - -26.5 (ECO: +6.2)
+     - -67.8 (ECO: 0.0)
+     - -9.5 (FF, shift, 1 endpoint; ECO: +5.4)
+     - 0
+     - 0
+     - 66,872
+     - 10,050
+     - `r11-outline-pin-plan-fitted-rc.rst`
 
 RTL freeze
 ----------
