@@ -378,6 +378,14 @@ image: $(RUN_DIR)/4_place.odb
 	klayout -zz -r flow/save_image.py -rd def=$(IMAGE_DEF) -rd lefs="$(IMAGE_LEFS)" \
 	  -rd image=$(RUN_DIR)/reports/4_place.png
 
+# Layout picture of the routed design
+# KLayout draws M2 to M7 of the final GDS with the platform's layer table.
+.PHONY: routed-image
+routed-image: $(RUN_DIR)/9_final.gds
+	@mkdir -p $(RUN_DIR)/reports
+	klayout -zz -r flow/save_routed_image.py -rd gds=$< -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -rd image=$(RUN_DIR)/reports/9_final.png
+
 # Continuous integration: sources, flow through placement, early sign-off, placed check
 SIGNOFF_CONFIG := signoff/saat_slice.toml
 ci:
