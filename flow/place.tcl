@@ -123,6 +123,14 @@ foreach inst $::port_fixed {
   $inst setPlacementStatus PLACED
 }
 
+# Give every tie load a tie cell of its own
+# Synthesis leaves one TIELO for every constant input and output. Its net ran
+# to the buffers of six constant outputs and reached 322 ps of slew against
+# the 320 ps limit once routed (run r12).
+foreach tie [list $::platform_tie_low $::platform_tie_high] {
+  repair_tie_fanout -separation 0.5 [get_lib_pins */[lindex $tie 0]/[lindex $tie 1]]
+}
+
 # Buffer the ports
 # Each input that switches gets its own buffer beside the pin, so that the
 # block's input load does not depend on the logic behind it. An output gets
