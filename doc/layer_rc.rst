@@ -181,6 +181,53 @@ still 5.9% at the median and 31.6% at the 95th percentile (12.4% and 44.9%
 on single-load nets). The rest comes from the difference between global and
 detailed routes and from the pin chaining below.
 
+Fit to r11, checked on r12
+--------------------------
+
+The flow's file was fitted again on r11, the first routed layout of the 52%
+outline, and every stage of r12 used it. r12 is therefore the independent
+layout that the fit is checked on (``make rc-correlation`` in r12's
+``make signoff``):
+
+==============================  ==============  ==============  ======
+Result                          r07 fit on r11  r11 fit on r12  Limit
+==============================  ==============  ==============  ======
+M2 to M6, largest C error       +6.6% (M6)      +1.9% (M5)      5%
+M2 to M6, largest wire R error  -0.5% (M2)      +0.2% (M2)      5%
+M2 resistance per routed um     -7.7%           +8.2%           5%
+M7 C against the extraction     -27.3%          -15.7%          5%
+M7 wire                         1,026 um        734 um
+Per net, median error           21.0%           21.3%           5%
+Per net, 95th percentile        46.8%           44.9%           15%
+Per net, median signed error    -18.9%          -19.8%
+==============================  ==============  ==============  ======
+
+The wire values of M2 to M6 hold on the new layout within 2%. M2's route
+overhead, which the fit takes from the difference between global and
+detailed routes, does not (+8.2%), and M7's capacitance rests on 23 to 26
+straight segments, whose coupling differs from layout to layout. The delay
+error stays where the three attempts left it.
+
+Summary of the attempts
+-----------------------
+
+==================================================  ==============  ==============  ==========
+Attempt, aimed at                                   Before          After           Layout
+==================================================  ==============  ==============  ==========
+1. Per-layer fit with route overhead (r07)          14.6% / 41.8%   21.2% / 46.2%   r07
+   (before: the platform's values)
+2. Wire delay factor of the extraction's segment    22.0% / 47.5%   18.1% / 45.6%   r10
+   model on two-pin nets
+3. Fanout bound of 10 against pin chaining          21.9% / 47.4%   15.3% / 40.6%   r10, model
+==================================================  ==============  ==============  ==========
+
+Each cell gives the per-net median and 95th percentile of the delay error.
+The second attempt was measured but is not applied by the flow, and the third
+was modelled on r10 and tried at placement only, for the reasons given above
+and below. The flow runs on the per-layer fit, refitted on r11, which gives
+21.3% and 44.9% on r12. The ``layer_rc`` row of ``signoff/pending`` stays
+with that figure.
+
 Fanout bound
 ------------
 

@@ -59,10 +59,12 @@ both corners in this session and over one in sign-off's.
 Setup margins
 -------------
 
-A stage's cost is the 95th percentile of the per-endpoint loss, the largest of runs r09, r10 and r11. Runs r09
-and r10 estimated wires with the platform's layer values and r11 with the values fitted to r07
-(``doc/layer_rc.rst``), whose global-route estimate is faster than sign-off's: r11 lost 29.7 ps at the 95th
-percentile from global route to sign-off, against 5.3 ps in r10, and every stage now carries the fitted values.
+A stage's cost is the 95th percentile of the per-endpoint loss, the largest of runs r09 to r12. Runs r09
+and r10 estimated wires with the platform's layer values, r11 with the values fitted to r07 and r12 with those
+fitted to r11 (``doc/layer_rc.rst``). The fitted values make the global-route estimate faster than sign-off's:
+r11 lost 29.7 ps and r12 24.0 ps at the 95th percentile from global route to sign-off, against 5.3 ps in r10.
+r12 was the first run with the margins below, and its worst endpoint gained 0.6 ps from global route to
+sign-off, where r11's lost 27.5 ps.
 Each setup
 margin is the stage's cost to sign-off rounded up to the next 5 ps, or 0 where the stage costs nothing. You
 should give it to the stage's ``repair_timing -setup`` as ``-setup_margin``. The routed stage has no repair of
@@ -78,16 +80,16 @@ its own, so its margin applies to an ECO repair on the routed database's extract
      - Setup margin (ps)
      - Main cause
    * - Placement
-     - 49.8
-     - 72.8
-     - 75
-     - The clock tree adds skew and the derates on the branches that a path does not share, 53 to 54 ps at
-       the median (r10), and the fitted layer values make the placement estimate faster (r11).
+     - 62.5
+     - 80.4
+     - 85
+     - The clock tree adds skew and the derates on the branches that a path does not share, 53 to 59 ps at
+       the median (r10, r12), and the fitted layer values make the placement estimate faster (r11, r12).
    * - Clock tree
      - 41.9
-     - 37.3
+     - 39.7
      - 40
-     - Routed data wires are slower than the placement estimate for some paths (r11).
+     - Routed data wires are slower than the placement estimate for some paths (r11, r12).
    * - Global route
      - 29.7
      - 29.7
