@@ -128,6 +128,16 @@ stages that measure them; a dash means that the stage was not reached.
      - 66,872
      - 10,050
      - `r11-outline-pin-plan-fitted-rc.rst`
+   * - r12
+     - sign-off from a clean checkout; slew on one tie net
+     - +15.8
+     - 0.0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 68,759
+     - 9,943
+     - `r12-margins-and-eco-in-build.rst`
 
 RTL freeze
 ----------

@@ -81,3 +81,10 @@ taken out of ``signoff/pending``.
 
 Every other check passed, the die-area goal among them (47,796 um2). Setup +15.8 ps at SS, hold +6.8 ps at FF,
 power 94.8 mW, cell area 9,942.5 um2.
+
+The project's own checks in the same ``make signoff`` all passed except ``rc-correlation``: the ECO wire check
+(6 nets touched, every other net's wiring unchanged, 0 markers), the scan check and shift simulation of
+``9_final.odb``, the four-state simulation of the RTL and of ``9_final.v``, the SLVT share (0%), the stage
+margin (-10.9 ps after the tree to sign-off, 40 ps allowed), the views (10 items, the pin plan among them) and
+the clock report. The layer RC check of the r11 fit on this layout gave a per-net median of 21.3% and a 95th
+percentile of 44.9% (``doc/layer_rc.rst``).
