@@ -72,11 +72,12 @@
       "+test=random +seed=3",
       "+test=review",
       "+test=resets +seed=1",
-      "+test=resets +seed=2",
-      "+test=resets +seed=3",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=apb",
       "+test=endings",
-      "+test=ring +seed=1"
+      "+test=ring +seed=1",
+      "+test=holds"
     ]
   },
   "spec": "doc/spec.rst",

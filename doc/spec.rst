@@ -368,3 +368,136 @@ on a flop that its domain's reset clears, so each ``scan_out`` bit is 0 or 1 aft
 Each ``scan_in`` has its own buffer at the pin. In ``shift`` mode
 ``scan_enable`` opens every clock gate. The scan ports stand in the RTL with the outputs tied low, and the flow
 stitches the chains.
+
+Verification
+------------
+
+The testbench ``tb/saat_tb.sv`` drives every port of the slice and checks each query against the reference
+model in ``tb/saat_model.sv``: the candidates sent, the trailer and the counters. On every run it also checks
+that ``post_ready``, ``result_valid``, ``apb_pready`` and ``ring_out_valid`` are low while their domain is in
+reset, that ``post_ready`` rises 256 to 301 cycles after a core reset ends, that a result beat holds while
+``result_ready`` is low, and that every ring beat leaves two cycles after it entered. Outside reset,
+``ring_out_tag`` and ``ring_out_data`` must change only together with a valid beat, because the east stage
+loads them only for a valid beat. A run is chosen with plusargs, prints its progress, and ends with ``BENCH
+PASS`` or ``BENCH FAIL``. Each test has a watchdog of its own.
+
+Sign-off uses the twelve runs listed in ``design.json``:
+
+=============================== ==================================================================================
+Run                             Content
+=============================== ==================================================================================
+``test=workload``               the three throughput figures
+``test=random``, seeds 1 to 3   150 random queries each, with stray beats, budgets, bounds, shift changes,
+                                ``result_ready`` patterns, ring traffic and APB accesses beside them
+``test=review``                 the failing cases of the design review
+``test=resets``, seeds 1 to 3   the reset cases below, seeds 2 and 3 from random flop and memory contents
+``test=apb``                    registers, address decoding, counters and status bits
+``test=endings``                end reasons and their order, saturation, losses, rebuilds and the tag wrap
+``test=ring``, seed 1           ring traffic at random rates with ring resets of 4 to 20 cycles
+``test=holds``                  ring tag and data held between sparse beats, and ``post_ready`` held low through
+                                both passes of a rebuild after a budget end, with dropped beats offered during
+                                each pass
+=============================== ==================================================================================
+
+Resets
+~~~~~~
+
+Every reset below is applied at the minimum length given in Clocks, modes and resets unless a length is named.
+The table maps each reset case to the run and the step of it that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Case
+     - Run
+     - Step and check
+   * - Core reset alone in mid-traffic
+     - ``test=resets``, every seed, and ``test=review``
+     - A query of 1,024 postings is cut 60 to 200 cycles after it starts, and SHIFT and every counter must read
+       their reset values afterwards. Case R6 of ``test=review`` drops ``rst_n`` 0.4 ns before an edge that
+       takes a beat.
+   * - APB reset alone in mid-traffic
+     - ``test=resets``, every seed
+     - The reset falls during a SHIFT write while a query runs, twice.
+   * - Ring reset alone in mid-traffic
+     - ``test=resets``, every seed, ``test=ring`` and ``test=holds``
+     - Six resets during ring traffic at full rate, and more during random and sparse traffic.
+   * - Access in the first cycle after the core reset ends
+     - ``test=resets``, every seed
+     - A first header is offered at the first ``clk`` edge after the end, and in a second pass one edge before
+       it. ``apb_psel`` of a SHIFT read rises in the first ``apb_clk`` cycle after the end, and in the second
+       pass in the last cycle before it. The read must end with ``apb_pslverr`` and data 0, or with SHIFT's
+       reset value.
+   * - Access in the first cycle after the APB reset ends
+     - ``test=resets``, every seed
+     - The setup phase of an ID read falls in the first cycle after the end, and in a second pass in the last
+       cycle of the reset. It must return the ID.
+   * - Beat in the first cycle after the ring reset ends
+     - ``test=resets``, every seed
+     - ``ring_in_valid`` is high in every cycle, so a beat enters at the first edge after the end and must
+       leave two cycles later.
+   * - Each reset alone from a random start
+     - ``test=resets``, seed 2
+     - Ring, APB and core reset one after another as the first event of the run.
+   * - All three together from a random start
+     - ``test=resets``, seed 3
+     - All three at once as the first event. Seed 1 does the same from all zeros.
+   * - All three together in mid-traffic
+     - ``test=resets``, every seed
+     - During a query and APB accesses.
+   * - Core reset in each cycle of a bridge transfer
+     - ``test=resets``, every seed, and ``test=review``
+     - A 64-cycle reset starts in each of the 100 ``clk`` cycles after a SHIFT write starts, which covers its
+       five APB cycles and the release of the handshake, and SHIFT must read 0 afterwards. Case R7 of
+       ``test=review`` repeats this in every second cycle.
+   * - APB reset in each cycle of a bridge transfer
+     - ``test=resets``, every seed
+     - In each of the first ten APB cycles of a SHIFT write. SHIFT must hold its old value or the written one.
+   * - All three together in each cycle of a bridge transfer
+     - ``test=resets``, every seed
+     - In each of the first ten APB cycles of a SHIFT write. SHIFT must read 0 afterwards.
+   * - Ring reset in each cycle of a bridge transfer
+     - ``test=resets``, every seed
+     - In each of the first ten APB cycles of a SHIFT write. The ring has no crossing, so the write must end
+       without error and take effect.
+   * - Resets with ``test_mode`` high
+     - ``test=resets``, every seed
+     - Each port resets its domain directly.
+
+A random start is made with Verilator's ``+verilator+rand+reset+2`` and a seed of the run's own, which fill
+every flop and memory of the slice with random values. The testbench prints the first result and ring outputs
+it sees, so that you can tell one start from another.
+
+Mutants
+~~~~~~~
+
+The sign-off mutant check catches, with these runs, all 30 mutants of its default draw over all modules and
+18 of the 20 in control logic. The other two change no output of the slice, so no run can catch them. Each of
+them is decided by a proof in ``tests/proofs``, which you run with ``tests/proofs/run.sh`` (SymbiYosys with
+Yosys and yosys-slang). The script runs every proof once more on a control, a change that does alter what the
+proof covers, and it fails unless each proof passes and each control fails.
+
+======= ======================================================= =====================================================
+Mutant  Change                                                  Proof
+======= ======================================================= =====================================================
+109     Bank 2 of the crossbar writes its slot 6 whenever the   ``slot_write``: a miter of the crossbar against the
+        slot is free, whether the operation needs it or not.    changed copy, started in reset, compares every
+                                                                output. It closes by induction with the pointers
+                                                                and the occupied slots of both copies equal, since
+                                                                a free slot is written again before it is read.
+102     ``pass_pending`` is set when a rebuild step finds the   ``rebuild_pass``: a pass that starts on empty bank
+        operation buffer full.                                  queues and an empty operation buffer never finds
+                                                                the buffer full. ``rebuild_start``: on the whole
+                                                                slice, every pass starts that way, because it
+                                                                waits for the END or PASS marker before it to
+                                                                leave every bank, and nothing is queued behind
+                                                                that marker.
+======= ======================================================= =====================================================
+
+The ``rebuild_start`` proof runs on the slice with the outputs of the threshold unit, the candidate writer, the
+drain and the macros, the budget cut, the head of the input buffer, the rebuild step count, the tag and the sweep
+address cut out as free inputs. These may then take any value in any cycle, so the proof covers more than the
+slice can do. It closes by induction with lemmas on the markers in flight in every queue and bank pipeline.
+Every proof starts with the core reset asserted, so it covers every state that the slice can reach after a
+reset.

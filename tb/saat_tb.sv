@@ -230,6 +230,11 @@ module saat_tb;
   bit [255:0] ring_seen_data [2];
   longint     ring_beats = 0;
   longint     ring_dropped = 0;
+  bit         ring_hold_ready = 0;
+  bit         ring_reset_before = 0;
+  bit [7:0]   ring_last_tag = '0;
+  bit [255:0] ring_last_data = '0;
+  longint     ring_holds = 0;
 
   // Report an error
   function automatic void fail(string text);
@@ -811,6 +816,20 @@ module saat_tb;
       end
       if (ring_seen_valid[1] && !expect_valid) ring_dropped++;
     end
+
+    // Tag and data hold between beats
+    // The east stage loads only for a valid beat or in reset, so outside reset the outputs
+    // change only together with ring_out_valid.
+    if (ring_hold_ready && !ring_reset_before && !in_reset && !ring_out_valid) begin
+      if (ring_out_tag != ring_last_tag || ring_out_data != ring_last_data)
+        fail($sformatf("ring_out_tag or ring_out_data changed with ring_out_valid low: tag 0x%02h, before 0x%02h",
+                       ring_out_tag, ring_last_tag));
+      else ring_holds++;
+    end
+    ring_hold_ready = ring_checking;
+    ring_reset_before = in_reset;
+    ring_last_tag = ring_out_tag;
+    ring_last_data = ring_out_data;
 
     // Remember what entered at this edge
     ring_seen_valid = {ring_seen_valid[0], ring_in_valid};
@@ -1706,6 +1725,43 @@ module saat_tb;
     if (verbose) note($sformatf("reset %0d cycles into the write: pslverr %0d, SHIFT stays 0", offset, r.slverr));
   endtask
 
+  // Start a SHIFT write and reset the chosen domains at their minimum length a number of
+  // APB cycles after apb_psel rises, then check the register
+  task automatic resets_during_write(int offset, bit core, bit apb, bit ring);
+    apb_request r = new();
+    bit [31:0] data;
+    int old_value = shift_value;
+    int resets_before = core_resets;
+    r.write = 1;
+    r.addr = AddrShift;
+    r.wdata = 32'((old_value + 7) % 16);
+    apb_queue.push_back(r);
+    while (!r.started) @(posedge apb_clk);
+    wait_apb_cycles(offset);
+    if (core) core_hold = 64;
+    if (apb) apb_hold = 4;
+    if (ring) ring_hold = 4;
+    while (!r.done) @(posedge apb_clk);
+    if (core) begin
+      while (core_resets == resets_before) @(posedge clk);
+      wait_core_up();
+    end
+    while (!apb_armed || apb_in_reset || apb_cycle <= apb_reset_end_cycle) @(posedge apb_clk);
+
+    read_core(AddrShift, data);
+    if (core && data != 0)
+      fail($sformatf("resets %s %0d APB cycles into a SHIFT write: SHIFT %0d, expected 0",
+                     pick(apb, "together", "core"), offset, data));
+    if (!core && apb && data != old_value && data != r.wdata)
+      fail($sformatf("APB reset %0d APB cycles into a SHIFT write of %0d over %0d: SHIFT %0d", offset, r.wdata,
+                     old_value, data));
+    if (!core && !apb && (r.slverr || r.aborted || data != r.wdata))
+      fail($sformatf("ring reset %0d APB cycles into a SHIFT write of %0d: pslverr %0d, SHIFT %0d", offset,
+                     r.wdata, r.slverr, data));
+    shift_value = int'(data[3:0]);
+    shift_unknown = 0;
+  endtask
+
   task automatic test_resets();
     int ids[$];
     bit [31:0] value;
@@ -1715,6 +1771,8 @@ module saat_tb;
     // First reset of every domain at its minimum length, from the power-up state,
     // all together for odd seeds and one domain at a time for even seeds
     wait_cycles(rng.range(10, 60));
+    note($sformatf("resets: power-up state shows result_valid %0d result_data 0x%016h ring_out_tag 0x%02h",
+                   result_valid, result_data, ring_out_tag));
     if (seed % 2 == 1) begin
       note("resets: all three at their minimum length, from the power-up state");
       core_hold = 64;
@@ -1740,9 +1798,13 @@ module saat_tb;
     segmented_query(ids, 16, 4);
     wait_quiet();
 
-    // Core reset alone in mid-traffic, a query offered one cycle before and in the first cycle after it ends
+    // Core reset alone in mid-traffic, a query and a SHIFT read offered one cycle before and
+    // in the first cycle after it ends
     for (int variant = 0; variant < 2; variant++) begin
-      note($sformatf("resets: core reset in mid-traffic, next query offered %s the reset ends",
+      apb_request access = new();
+      real end_ns;
+      real setup_ns = 0.0;
+      note($sformatf("resets: core reset in mid-traffic, next query and SHIFT read offered %s the reset ends",
                      pick(variant == 0, "in the first cycle after", "one cycle before")));
       balanced_ids(ids, 1024, 0);
       segmented_query(ids, 64, 4);
@@ -1754,10 +1816,35 @@ module saat_tb;
       core_hold = 64;
       drive_flush = 1;
       gen_open = 0;
+      end_ns = $realtime + 66 * period_ns;
+
+      // Queue the read just after the last APB edge before the chosen time, so that the
+      // master raises apb_psel at the first APB edge after it
+      access.write = 0;
+      access.addr = AddrShift;
+      fork
+        begin
+          real at = end_ns - 10.0 * variant;
+          while ($realtime + 10.0 < at) @(posedge apb_clk);
+          #0.1;
+          apb_queue.push_back(access);
+          @(posedge apb_clk);
+          #0.1;
+          if (access.started) setup_ns = $realtime - 0.1;
+        end
+      join_none
+
       while (cycle != mark + 66 - variant) @(posedge clk);
       first_header(8, 0, 32767);
       posting(90, 11, 12, 13, 14);
       posting(40, 11, 15, 16, 17, 4'b1111, 1);
+      while (!access.done) @(posedge apb_clk);
+      if (!access.slverr && access.rdata != 0)
+        fail($sformatf("SHIFT read at the end of the core reset: data 0x%08h", access.rdata));
+      note($sformatf("resets: apb_psel raised %0.3f ns from the end of the core reset, pslverr %0d, data %0d",
+                     setup_ns - end_ns, access.slverr, access.rdata));
+      if (setup_ns - end_ns < -10.0 * variant || setup_ns - end_ns >= 10.0 * (1 - variant))
+        fail("resets: SHIFT read not placed in the intended APB cycle");
       wait_quiet();
       read_core(AddrShift, value);
       if (value != 0) fail($sformatf("SHIFT %0d after the core reset", value));
@@ -1799,8 +1886,8 @@ module saat_tb;
     end
 
     // APB reset during a core write that changes the value
-    note("resets: APB reset at each point of a SHIFT write, the write done or not done");
-    for (int offset = 0; offset < 5; offset++) begin
+    note("resets: APB reset in each APB cycle of a SHIFT write, the write done or not done");
+    for (int offset = 0; offset < 10; offset++) begin
       apb_request r = new();
       int old_value = shift_value;
       r.write = 1;
@@ -1852,14 +1939,39 @@ module saat_tb;
     wait_quiet();
 
     // Core reset started in each cycle of a core register write
-    note("resets: core reset of 64 cycles started in each cycle of a SHIFT write");
-    for (int offset = 0; offset < 56; offset++) begin
+    note("resets: core reset of 64 cycles started in each cycle of a SHIFT write, release included");
+    for (int offset = 0; offset < 100; offset++) begin
       verbose = 0;
       core_reset_during_write(offset, 64, 4'(offset % 15 + 1));
     end
     verbose = 1;
     wait_core_up();
     check_reset_values("after the write sweep");
+
+    // Length of a bridge transfer: the second of two writes also waits for the release of the first
+    begin
+      apb_request first = new();
+      apb_request second = new();
+      first.write = 1;
+      first.addr = AddrShift;
+      first.wdata = 3;
+      second.write = 1;
+      second.addr = AddrShift;
+      second.wdata = 6;
+      apb_queue.push_back(first);
+      apb_queue.push_back(second);
+      while (!second.done) @(posedge apb_clk);
+      note($sformatf("resets: a SHIFT write takes %0d APB cycles, and one right behind it %0d",
+                     first.end_cycle - first.start_cycle, second.end_cycle - second.start_cycle));
+    end
+
+    // All three resets together, then the ring reset alone, in each APB cycle of a SHIFT write
+    note("resets: all three at their minimum length in each APB cycle of a SHIFT write");
+    ring_rate = 100;
+    for (int offset = 0; offset < 10; offset++) resets_during_write(offset, 1, 1, 1);
+    note("resets: ring reset alone in each APB cycle of a SHIFT write");
+    for (int offset = 0; offset < 10; offset++) resets_during_write(offset, 0, 0, 1);
+    ring_rate = 60;
 
     // With test_mode high each port resets its domain at the next edge
     note("resets: test_mode high, each reset port acting on its domain directly");
@@ -2286,6 +2398,71 @@ module saat_tb;
     if (ring_beats < 1000) fail("ring: too few beats checked");
   endtask
 
+  // Outputs that must hold: ring tag and data between beats, post_ready through a rebuild
+  task automatic test_holds();
+    int ids[$];
+    int raised[$];
+    int last_scored;
+    longint end_cycle;
+    longint waited;
+    saat_query q;
+
+    start_up();
+
+    // Ring resets between sparse beats, judged by the ring checker
+    note("holds: ring resets at their minimum length between sparse beats");
+    ring_mode = 1;
+    for (int i = 0; i < 12; i++) begin
+      ring_rate = rng.range(5, 40);
+      repeat (rng.range(20, 60)) @(posedge ring_clk);
+      ring_hold = 4;
+    end
+    repeat (40) @(posedge ring_clk);
+    note($sformatf("holds: ring outputs held in %0d idle cycles, %0d beats checked", ring_holds, ring_beats));
+    if (ring_holds < 200) fail("holds: too few idle ring cycles checked");
+    ring_rate = 30;
+
+    // Budget end that rebuilds the list, as in case 2-1, with dropped beats offered while
+    // each pass runs. The first comes about 700 cycles into the first pass and the second
+    // about 700 cycles into the second, and each pass reads 4,096 beats.
+    note("holds: budget end with a rebuild, dropped beats offered during both passes");
+    set_shift(4);
+    for (int i = 0; i < 512; i++) ids.push_back(1000 + i * 29);
+    for (int i = 0; i < 128; i++) raised.push_back(ids[4 * i + 1]);
+    first_header(128, 768, 32767);
+    posting_list(100, ids);
+    segment_header(32767);
+    posting_list(90, raised);
+    segment_header(32767);
+    posting_list(80, raised);
+    posting(50, ids[0], ids[1], ids[2], ids[3], 4'b1111, 0, 700);
+    posting(50, ids[4], ids[5], ids[6], ids[7], 4'b1111, 0, 700);
+    posting(50, ids[8], ids[9], ids[10], ids[11], 4'b1111, 0, 20);
+    posting(50, ids[12], ids[13], ids[14], ids[15], 4'b1111, 1, 20);
+    wait_quiet(30000);
+
+    q = queries[queries.size() - 1];
+    if (q.reason != 1 || !q.rebuilt || q.overflow || q.count != 128 || q.final_t != 16)
+      fail($sformatf("holds: reason %0d rebuilt %0d overflow %0d count %0d final_t %0d, expected 1, 1, 0, 128, 16",
+                     q.reason, q.rebuilt, q.overflow, q.count, q.final_t));
+
+    // Check the waits of the beats offered during the passes
+    last_scored = q.beats.size() - 5;
+    end_cycle = q.beats[last_scored].cycle;
+    for (int i = 1; i <= 2; i++) begin
+      waited = q.beats[last_scored + i].cycle - q.beats[last_scored + i].offer_cycle;
+      note($sformatf("holds: dropped beat %0d offered %0d cycles after the budget end, taken %0d cycles later",
+                     i, q.beats[last_scored + i].offer_cycle - end_cycle, waited));
+      if (waited < 3000)
+        fail($sformatf("holds: beat offered during rebuild pass %0d taken after %0d cycles", i, waited));
+    end
+    if (q.beats[last_scored + 1].cycle < end_cycle + 4096)
+      fail("holds: a dropped beat was taken before the first rebuild pass could end");
+
+    wait_quiet();
+    check_counters("holds");
+  endtask
+
   // ---------------------------------------------------------------------------
   // Run selection and watchdog
 
@@ -2317,6 +2494,7 @@ module saat_tb;
       "apb": limit_ns = 100000;
       "endings": limit_ns = 150000;
       "ring": limit_ns = 30000;
+      "holds": limit_ns = 40000;
       default: limit_ns = 1000;
     endcase
     fork
@@ -2334,6 +2512,7 @@ module saat_tb;
       "apb": test_apb();
       "endings": test_endings();
       "ring": test_ring();
+      "holds": test_holds();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);

@@ -1,0 +1,32 @@
+// Macro and cell boxes
+
+(* blackbox *)
+module fakeram_256x128 (
+  output [127:0] rd_out,
+  input  [7:0]   addr_in,
+  input          we_in,
+  input  [127:0] wd_in,
+  input          clk,
+  input          ce_in
+);
+endmodule
+
+(* blackbox *)
+module fakeram7_64x256 (
+  output [255:0] rd_out,
+  input  [5:0]   addr_in,
+  input          we_in,
+  input  [255:0] wd_in,
+  input          clk,
+  input          ce_in
+);
+endmodule
+
+(* blackbox *)
+module ICGx1_ASAP7_75t_R (
+  output GCLK,
+  input  CLK,
+  input  ENA,
+  input  SE
+);
+endmodule
