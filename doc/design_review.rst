@@ -4,7 +4,7 @@ Design review
 The plan was reviewed twice by reading, against the statement of work, before and during the first RTL. Each
 row gives the failing case that the reading found, its severity, the fix now in the specification and the RTL
 (or the reason for none), and the test or run that covers it. Bench runs are named by their plusargs
-(``test=review`` and so on, in ``design.json``). Every bench run passed in the sign-off run r10 on the RTL, and
+(``test=review`` and so on, in ``design.json``). Every bench run passed in the sign-off run r13 on the RTL, and
 on the synthesized and final netlists from three random starts and an all-ones start.
 
 First reading
@@ -53,7 +53,7 @@ First reading
      - serious
      - Per-bucket entry counts and first words; each pass starts at its bucket's first word and stops when its
        count is sent. Worst case stated in the specification (Drain).
-     - ``test=workload`` figure ``postings_per_kcycle_queries`` (3,906 in r10); ``test=review`` case R5 (drain
+     - ``test=workload`` figure ``postings_per_kcycle_queries`` (3,906 in r13); ``test=review`` case R5 (drain
        bound)
    * - R6
      - ``rst_n`` falls 0.4 ns before an edge with a beat being transferred; the beat counts as sent but the
@@ -62,7 +62,7 @@ First reading
      - Each reset port is sampled by ``reset_sync`` in its own domain; the registered reset forces the ready
        and valid outputs low and holds clock gates open.
      - ``test=resets`` (each reset alone in mid-traffic, access in the first cycle after its end); four-state
-       simulation of the RTL and of ``9_final.v`` (r10)
+       simulation of the RTL and of ``9_final.v`` (r13)
    * - R7
      - A core reset of 13 cycles lands just after the bridge raises a write request; the core sees it as new
        after its reset and performs the write, while the APB side ends the access with ``apb_pslverr``.
@@ -75,7 +75,7 @@ First reading
        to the same word; the unreset previous-address register matches and the old word is forwarded.
      - medium
      - Forwarding is qualified by a valid bit that is reset, cleared in idle slots and cleared by the sweep.
-     - ``test=review`` case R8; the gate-level runs of r10 from random and all-ones starts
+     - ``test=review`` case R8; the gate-level runs of r13 from random and all-ones starts
    * - R9
      - With 9 banks the two phases hold 5 and 4 banks while the histogram takes 4 moves a cycle, and nine
        macros cannot form mirrored pairs.
@@ -118,8 +118,8 @@ Second reading
        the fast corner; the lead is budgeted in the address and write-data setup paths.
      - ``flow/cts.tcl``. Lead at FF of 44.5 to 54.0 ps after the tree (run r04) and of 37.3 to 65.6 ps on the
        final layout (run r10). Hold at FF with extracted parasitics is met at every macro pin in the sign-off
-       runs r09 (+2.9 ps at the worst endpoint of the block) and r10, whose one miss is ``scan_in[9]`` into a
-       flop
+       runs r09 (+2.9 ps at the worst endpoint of the block), r10, whose one miss is ``scan_in[9]`` into a
+       flop, and r13 (+7.0 ps at the worst endpoint of the block)
    * - 4
      - A core reset of 32 cycles is 29.98 ns, less than three ``apb_clk`` periods. The core leaves reset while
        its request synchroniser still shows a request that the APB side is about to end with an error, and the

@@ -100,7 +100,7 @@ Each clock has a tree of its own inside the block. The accumulator and candidate
 tree about 50 ps earlier than the registers that drive and take their data (see Clock structure in
 ``spec.rst``). The integrating level sees each clock port as one sink with the insertion delay below.
 
-The figures come from ``scripts/clock_report.tcl`` on the final layout of run r10 (``9_final.odb`` with the
+The figures come from ``scripts/clock_report.tcl`` on the final layout of run r13 (``9_final.odb`` with the
 SPEF of each corner and the functional SDC). The insertion delay of a clock pin is its clock arrival taken
 midway between the earliest and the latest, which removes the 5% OCV derates. It is counted from the clock
 edge at the port and includes the delay of the driving cell that the SDC puts on every input
@@ -110,25 +110,25 @@ arrival at the first cell behind the port, which is the driving cell's share of 
 ============ ====== ========= ====== ========= ========= ========= =========
 Clock        Corner Sinks     Count  Min (ps)  Mean (ps) Max (ps)  Skew (ps)
 ============ ====== ========= ====== ========= ========= ========= =========
-``clk``      SS     port      2      30.0      30.0      30.1      0.0
-``clk``      SS     registers 10,992 241.4     276.8     292.5     51.1
-``clk``      SS     macros    10     162.5     196.7     215.9     53.5
-``clk``      FF     port      2      17.9      18.0      18.0      0.0
-``clk``      FF     registers 10,992 147.0     168.1     180.7     33.6
-``clk``      FF     macros    10     101.9     119.2     129.1     27.2
-``ring_clk`` SS     port      1      22.9      22.9      22.9      0.0
-``ring_clk`` SS     registers 532    251.5     264.4     275.3     23.8
-``ring_clk`` FF     port      1      12.2      12.2      12.2      0.0
-``ring_clk`` FF     registers 532    152.0     159.4     166.1     14.1
-``apb_clk``  SS     port      1      4.4       4.4       4.4       0.0
-``apb_clk``  SS     registers 51     58.9      59.7      61.0      2.1
-``apb_clk``  FF     port      1      2.4       2.4       2.4       0.0
-``apb_clk``  FF     registers 51     34.4      35.2      36.5      2.1
+``clk``      SS     port      1      27.5      27.5      27.5      0.0
+``clk``      SS     registers 10,992 252.3     276.9     292.7     40.4
+``clk``      SS     macros    10     194.1     202.6     212.9     18.8
+``clk``      FF     port      1      16.1      16.1      16.1      0.0
+``clk``      FF     registers 10,992 154.5     168.7     181.4     27.0
+``clk``      FF     macros    10     115.3     122.6     131.2     15.8
+``ring_clk`` SS     port      1      25.7      25.7      25.7      0.0
+``ring_clk`` SS     registers 532    283.1     288.6     291.4     8.3
+``ring_clk`` FF     port      1      13.9      13.9      13.9      0.0
+``ring_clk`` FF     registers 532    171.2     174.2     176.3     5.1
+``apb_clk``  SS     port      1      8.0       8.0       8.0       0.0
+``apb_clk``  SS     registers 51     65.3      67.7      71.9      6.6
+``apb_clk``  FF     port      1      4.6       4.6       4.6       0.0
+``apb_clk``  FF     registers 51     38.6      40.5      43.5      4.9
 ============ ====== ========= ====== ========= ========= ========= =========
 
 ``ring_clk`` and ``apb_clk`` reach no macro. The macro skew is taken over all ten macros, each of which is timed
-against its own registers. Against them the flow measured a lead of 37.3 to 65.6 ps at FF on the same layout
-(``macro_lead_ff_ps`` in the final summary of r10). The macro rows rest on the clock pin capacitance of the
+against its own registers. Against them the flow measured a lead of 38.2 to 56.7 ps at FF on the same layout
+(``macro_lead_ff_ps`` in the final summary of r13). The macro rows rest on the clock pin capacitance of the
 kit's fakeram models, whose Liberty is typical only, and are estimates in that respect.
 
 Run the report on any final layout, one corner in each session, for example at SS:
@@ -225,7 +225,7 @@ To shift:
 #. Before functional use, set both test controls low with the clocks stopped and reset every domain.
 
 The project verifies shift alone. A shift simulation through every chain of the final netlist passed on run
-r10. Capture, with ``scan_enable`` low in test mode, is neither timed nor simulated.
+r13. Capture, with ``scan_enable`` low in test mode, is neither timed nor simulated.
 
 Power
 -----
@@ -237,18 +237,14 @@ to every strap from the layer above.
 The specification gives this block 2.5% of static IR drop on each rail, taking 3.0 mW for each accumulator
 macro and 0.8 mW for each candidate macro. The share is measured with ideal supplies at the block's M9 pins, so
 the drop of the integrating level's grid down to those pins adds to it and must be budgeted at that level. Run
-r10 used 1.80% on VDD (12.6 mV, near a macro clock buffer in the middle band) and 1.12% on VSS (7.8 mV). The
-block drew 95.0 mW at TT on the testbench's workload in the same run.
+r13 used 0.97% on VDD (6.8 mV, at a clock buffer in the middle band) and 1.26% on VSS (8.8 mV). The block drew
+94.8 mW at TT on the testbench's workload in the same run.
 
 Open items
 ----------
 
-* The block is not signed off. Run r10 misses hold by 7.6 ps at FF on one endpoint, ``scan_in[9]`` through its
-  port buffer into the first flop of chain 9, in both modes. The ECO stage that repairs it is outside the
-  default build (``README.md``).
-* Run r10 was built before the scripted pin plan and the outline of the RTL freeze. Its die is 268.49 by
-  180.63 um and its pins were placed by region, not in bit order, so its views and the clock figures above come
-  from that layout. The figures will be measured again on the first run with the pin plan.
+* Sign-off passes on run r13, but the project's layer RC correlation check does not, so the block is not
+  signed off as the statement of work defines it (``README.md``).
 * Scan capture is neither timed nor simulated, and the timing models cover the ``func`` mode only.
 * The fakeram macros have typical-only Liberty, which the SDC derates by 10% in place of 5%. Timing at the
   macro pins rests on it.
