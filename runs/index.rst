@@ -138,6 +138,16 @@ stages that measure them; a dash means that the stage was not reached.
      - 68,759
      - 9,943
      - `r12-margins-and-eco-in-build.rst`
+   * - r13
+     - SIGNOFF PASS from a clean checkout; release 1.0
+     - +16.9
+     - 0.0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 68,797
+     - 9,944
+     - `r13-release-1.0.rst`
 
 RTL freeze
 ----------

@@ -9,42 +9,45 @@ with the project's own Yosys and OpenROAD flow.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of run RUN (M2 to M7 of the final GDS): the eight 256x128 accumulator macros
+The picture is the routed layout of run r13 (M2 to M7 of the final GDS): the eight 256x128 accumulator macros
 in four mirrored pairs in the middle band, crossed by the ring on M6 (red), and the two 64x256 candidate
 macros in the south band.
 
 ## Status
 
-The design is **not signed off**. The release run is r13: one `make signoff` from a clean checkout of
-commit `22a8366` with `build/` linked to an empty folder, then `signoff run signoff/saat_slice.toml --release`
-(`runs/r13-release-1.0.rst`). SIGNOFF_R13 The one item left open is the layer RC correlation (`layer_rc` in
-`signoff/pending`): no per-layer value holds the pre-route wire delay within 5% at the median and 15% at the
-95th percentile on this block, after three attempts (`doc/layer_rc.rst`). Every figure below names its run in
-`runs/`; r12 is the same flow without the tie-cell repair.
+Run r13 is one `make signoff` from a clean checkout of commit `22a8366` with `build/` linked to an empty
+folder: the `signoff` command gave **SIGNOFF PASS** (28 checks passed), and every project check passed except
+the layer RC correlation. The block is therefore **not signed off** as the statement of work defines it. The
+one item left open is that correlation (`layer_rc` in `signoff/pending`): no per-layer value holds the
+pre-route wire delay within 5% at the median and 15% at the 95th percentile on this block, after three
+attempts (`doc/layer_rc.rst`). Release 1.0 is r13's layout, judged again with `signoff run
+signoff/saat_slice.toml --release` from a clean checkout of commit `3be79b3`, which adds the final bench
+(`runs/r13-release-1.0.rst`). Every figure below names its run in `runs/`; the figures come from the build of
+commit `22a8366` and the bench of `3be79b3`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 0.937 ns at SS, 5% OCV, 28 ps setup uncertainty | setup slack SETUP ps at SS (`func`), SHIFT ns in `shift` | r13 sign-off |
+| Core clock | 0.937 ns at SS, 5% OCV, 28 ps setup uncertainty | setup slack +16.9 ps at SS (`func`), +1.58 ns in `shift` | r13 sign-off |
 | Ring and APB clocks | 0.833 ns and 10 ns | met, within the setup slack above | r13 sign-off |
-| Hold | 8 ps uncertainty, every corner and mode | HOLD ps at FF | r13 sign-off |
-| Instances | about 50,000 (statement of work); at most 100,000 synthesized cells (limits) | 58,842 synthesized; CELLS placed and routed with taps, buffers and fill left out | r13 sign-off |
+| Hold | 8 ps uncertainty, every corner and mode | +7.0 ps at FF, +9.9 ps at SS | r13 sign-off |
+| Instances | about 50,000 (statement of work); at most 100,000 synthesized cells (limits) | 58,842 synthesized; 68,797 placed cells with buffers and taps, fill left out | r13 sign-off |
 | Outline | 52% at the RTL freeze, 3:2, die 47,300 to 47,800 um2 | core 262.28 x 174.96 um, die 266.60 x 179.28 um (47,796 um2), 52.2% after placement | r13 |
 | SLVT share | at most 32% of cells | 0% (LVT and RVT only) | r13 |
 | Throughput | `postings_per_kcycle` at least 4,000 | 4,000 (random IDs 3,326; back-to-back queries 3,906) | r13 sign-off `bench` |
 | Bench | every run passes; coverage 90% of lines and branches | 12 runs pass; 99.5% of lines, 98.2% of branches | r13 sign-off |
 | Mutants | 85% of all, 70% in control logic | 30 of 30, 18 of 20 in control logic; the other two proved equivalent (`tests/proofs/run.sh`) | r13 release run, proofs |
-| Electrical | Liberty and SDC limits, a buffer at every switching port | ELECTRICAL | r13 sign-off |
-| Static IR drop | at most 2.5% per rail | IR | r13 sign-off |
+| Electrical | Liberty and SDC limits, a buffer at every switching port | pass; worst slew 286 ps against 320 ps at SS | r13 sign-off |
+| Static IR drop | at most 2.5% per rail | 0.97% on VDD (6.8 mV), 1.26% on VSS (8.8 mV) | r13 sign-off |
 | DRC, LVS, routing | no class of error beyond a stock block's, no router marker | 0 judged markers, LVS and routing clean | r13 sign-off |
-| Power | reported | POWER mW on the bench workload at TT | r13 sign-off |
-| Clocks | reported | `clk` registers: insertion CLKINS ps at SS, skew CLKSKEW ps; macros CLKMAC ps (`doc/integration.rst`) | r13 `make clock-report` |
+| Power | reported | 94.8 mW on the bench workload at TT | r13 sign-off |
+| Clocks | reported | `clk` registers: insertion 276.9 ps at SS, skew 40.4 ps; macros 202.6 ps, skew 18.8 ps (`doc/integration.rst`) | r13 `make clock-report` |
 | Scan | 12 core chains within 5%, ring and APB chains | 12 x 916 flops, 532 (ring), 51 (APB); shift simulation passes on `9_final.odb` | r13 |
 | Four-state simulation | no control output unknown after reset | passes on the RTL and on `9_final.v` | r13 |
-| Signed-off WNS against the post-tree estimate | at most 40 ps worse (`doc/margins.rst`) | STAGEMARGIN | r13 |
-| ECO | reroutes only the changed nets, no router marker | ECOFIG | r13 |
+| Signed-off WNS against the post-tree estimate | at most 40 ps worse (`doc/margins.rst`) | +4.9 ps after the tree, +16.9 ps signed off | r13 |
+| ECO | reroutes only the changed nets, no router marker | 6 nets rerouted, 0 markers, every other net's wiring unchanged (`make eco-check`) | r13 |
 | Hand-off views | built and held to each other and to the layout | 10 items pass, pin plan among them | r13 `make views` |
-| Layer RC, each layer | R and C within 5% of extraction | M2 to M6 within 1.9%; M2's route overhead +8.2%; M7 C -15.7% on 734 um | r12, fit from r11 |
-| Layer RC, wire delay | per net median 5%, 95th percentile 15% | median 21.3%, 95th percentile 44.9% (fails) | r12, fit from r11 |
+| Layer RC, each layer | R and C within 5% of extraction | M2 to M6 within 2.1%; M2's route overhead +8.6%; M7 C -16.2% on 718 um (fails) | r13, fit from r11 |
+| Layer RC, wire delay | per net median 5%, 95th percentile 15% | median 21.4%, 95th percentile 44.5% (fails) | r13, fit from r11 |
 
 The design is flat, so timing across a hierarchy of levels does not apply to it. The SDC sets no slew limit on
 clock paths beyond sign-off's own, so the project measures no clock slew of its own.
@@ -67,7 +70,7 @@ Closed:
 
 Open:
 
-- Layer RC correlation (`layer_rc`): per net median 21.3%, 95th percentile 44.9% on r12 with the fit to r11.
+- Layer RC correlation (`layer_rc`): per net median 21.4%, 95th percentile 44.5% on r13 with the fit to r11.
   The causes are the extraction's coupling capacitance on the far node of each segment, the router's pin
   chaining on nets of more than 10 loads, and the spread of coupling between nets of one layer. The three
   attempts and their figures are in `doc/layer_rc.rst`.
