@@ -107,6 +107,20 @@ status 2:
 Release run
 -----------
 
-RELEASE
+``signoff run signoff/saat_slice.toml --release`` from a clean checkout of ``3be79b3``, with ``build/`` linked
+to r13's build folder:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 988 s
+   PASS  mutants      2 of 2 items passed, 1254 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS saat_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+With the final bench (12 runs) the mutant check caught 30 of 30 mutants and 18 of 20 in control logic. It
+still lists mutants 102 and 109 as survivors, which its own short proof cannot decide; ``tests/proofs/run.sh``
+proves both equivalent (``doc/spec.rst``, Verification). Every other figure equals the ``make signoff`` run
+above. The release verdict holds for the sign-off command's checks. The project's layer RC correlation check
+fails as above, so the block is released from this layout with that item open, as the README says.
 
 The layout picture in ``doc/layout.png`` is drawn from this run's GDS (``make routed-image``).

@@ -21,8 +21,8 @@ the layer RC correlation. The block is therefore **not signed off** as the state
 one item left open is that correlation (`layer_rc` in `signoff/pending`): no per-layer value holds the
 pre-route wire delay within 5% at the median and 15% at the 95th percentile on this block, after three
 attempts (`doc/layer_rc.rst`). Release 1.0 is r13's layout, judged again with `signoff run
-signoff/saat_slice.toml --release` from a clean checkout of commit `3be79b3`, which adds the final bench
-(`runs/r13-release-1.0.rst`). Every figure below names its run in `runs/`; the figures come from the build of
+signoff/saat_slice.toml --release` from a clean checkout of commit `3be79b3`, which adds the final bench: it
+also gave SIGNOFF PASS (29 checks passed, `runs/r13-release-1.0.rst`). Every figure below names its run in `runs/`; the figures come from the build of
 commit `22a8366` and the bench of `3be79b3`.
 
 | Target | Specification | Measured | Run |
@@ -35,7 +35,7 @@ commit `22a8366` and the bench of `3be79b3`.
 | SLVT share | at most 32% of cells | 0% (LVT and RVT only) | r13 |
 | Throughput | `postings_per_kcycle` at least 4,000 | 4,000 (random IDs 3,326; back-to-back queries 3,906) | r13 sign-off `bench` |
 | Bench | every run passes; coverage 90% of lines and branches | 12 runs pass; 99.5% of lines, 98.2% of branches | r13 sign-off |
-| Mutants | 85% of all, 70% in control logic | 30 of 30, 18 of 20 in control logic; the other two proved equivalent (`tests/proofs/run.sh`) | r13 release run, proofs |
+| Mutants | 85% of all, 70% in control logic | 30 of 30, 18 of 20 in control logic; the other two proved equivalent (`tests/proofs/run.sh`) | r13 release run |
 | Electrical | Liberty and SDC limits, a buffer at every switching port | pass; worst slew 286 ps against 320 ps at SS | r13 sign-off |
 | Static IR drop | at most 2.5% per rail | 0.97% on VDD (6.8 mV), 1.26% on VSS (8.8 mV) | r13 sign-off |
 | DRC, LVS, routing | no class of error beyond a stock block's, no router marker | 0 judged markers, LVS and routing clean | r13 sign-off |
