@@ -34,7 +34,7 @@ commit `22a8366` and the bench of `3be79b3`.
 | Outline | 52% at the RTL freeze, 3:2, die 47,300 to 47,800 um2 | core 262.28 x 174.96 um, die 266.60 x 179.28 um (47,796 um2), 52.2% after placement | r13 |
 | SLVT share | at most 32% of cells | 0% (LVT and RVT only) | r13 |
 | Throughput | `postings_per_kcycle` at least 4,000 | 4,000 (random IDs 3,326; back-to-back queries 3,906) | r13 sign-off `bench` |
-| Bench | every run passes; coverage 90% of lines and branches | 12 runs pass; 99.5% of lines, 98.2% of branches | r13 sign-off |
+| Bench | every run passes; coverage 90% of lines and branches | 12 runs pass on the RTL, the synthesized and the final netlists; 99.5% of lines, 98.2% of branches | r13 release run |
 | Mutants | 85% of all, 70% in control logic | 30 of 30, 18 of 20 in control logic; the other two proved equivalent (`tests/proofs/run.sh`) | r13 release run |
 | Electrical | Liberty and SDC limits, a buffer at every switching port | pass; worst slew 286 ps against 320 ps at SS | r13 sign-off |
 | Static IR drop | at most 2.5% per rail | 0.97% on VDD (6.8 mV), 1.26% on VSS (8.8 mV) | r13 sign-off |
