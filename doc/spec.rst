@@ -478,6 +478,11 @@ them is decided by a proof in ``tests/proofs``, which you run with ``tests/proof
 Yosys and yosys-slang). The script runs every proof once more on a control, a change that does alter what the
 proof covers, and it fails unless each proof passes and each control fails.
 
+Each task runs the smtbmc engine on z3 beside abc pdr, because the installed Yices can pass a false property
+on wide sums. On z3, ``slot_write`` passed in 444 s and ``rebuild_pass`` in 5 s, and both controls failed.
+``rebuild_start`` passed in 270 s when the engine was Yices, and on z3 it had not finished after 23 minutes
+when release 1.0 was made, so its result on z3 is open.
+
 ======= ======================================================= =====================================================
 Mutant  Change                                                  Proof
 ======= ======================================================= =====================================================

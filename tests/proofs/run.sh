@@ -80,6 +80,9 @@ run_case() {
     esac
   done
 
+  # Write the task
+  # The SMT engine is z3, because the installed Yices can pass a false
+  # property on wide sums.
   cat > "$work/$name.sby" <<EOF
 [options]
 mode prove
@@ -87,7 +90,7 @@ depth 2
 timeout $timeout
 
 [engines]
-smtbmc yices
+smtbmc z3
 abc pdr
 
 [script]

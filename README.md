@@ -75,7 +75,9 @@ Open:
   chaining on nets of more than 10 loads, and the spread of coupling between nets of one layer. The three
   attempts and their figures are in `doc/layer_rc.rst`.
 - The mutant check of `signoff` still lists mutants 102 and 109 as survivors, since its own one-minute proof
-  cannot decide them; `tests/proofs/run.sh` proves both equivalent in about 12 minutes, outside CI.
+  cannot decide them; `tests/proofs/run.sh` proves both equivalent, outside CI. Its `rebuild_start` proof
+  passed on Yices, but on z3, which the script now uses, it had not finished after 23 minutes at release
+  (`doc/spec.rst`, Verification).
 - Scan capture is neither timed nor simulated; the timing models cover the functional mode only
   (`doc/integration.rst`).
 - `signoff/saat_slice.toml` names the databases under `build/`, so a build in another folder is judged only
