@@ -78,6 +78,12 @@ Open:
   cannot decide them; `tests/proofs/run.sh` proves both equivalent, outside CI. Its `rebuild_start` proof
   passed on Yices, but on z3, which the script now uses, it had not finished after 23 minutes at release
   (`doc/spec.rst`, Verification).
+- The ECO stage routes the changed nets against every other net held as special wiring, and the router does
+  not hold new wires to the corner spacing of held shapes: a 12-net ECO on r11 left six corner-spacing faults
+  on M2 and M3 that sign-off found. The ECOs of r12 and r13 (6 nets each) were clean. A double-spacing rule on
+  the changed nets did not converge (167 markers after eight passes) and was dropped.
+- Repair at global route stops short of its 30 ps setup margin on the max delay from `ring_rst_n`, and its
+  upsizing there costs the same path's hold, which the ECO stage repairs (r12, r13).
 - Scan capture is neither timed nor simulated; the timing models cover the functional mode only
   (`doc/integration.rst`).
 - `signoff/saat_slice.toml` names the databases under `build/`, so a build in another folder is judged only
