@@ -78,10 +78,12 @@ $(RUN_DIR)/3_pdn.odb: $(RUN_DIR)/pdn.sha $(RUN_DIR)/2_floorplan.odb
 place: $(RUN_DIR)/4_place.odb
 
 $(RUN_DIR)/place.sha: FORCE
-	@$(STAMP) $@ "" flow/common.tcl flow/place.tcl flow/pins.tcl flow/layer_rc_fitted.tcl $(FUNC_SDC)
+	@$(STAMP) $@ "" flow/common.tcl flow/place.tcl flow/pins.tcl flow/mirror.tcl flow/layer_rc_fitted.tcl $(FUNC_SDC)
 
 $(RUN_DIR)/4_place.odb: $(RUN_DIR)/place.sha $(RUN_DIR)/3_pdn.odb
 	$(OPENROAD) -log $(LOG_DIR)/4_place.log flow/place.tcl
+	MIRROR_INPUT=$(RUN_DIR)/4_place_legal.odb MIRROR_OUTPUT=$@ $(OPENROAD) -log $(LOG_DIR)/4_place_mirror.log flow/mirror.tcl
+	rm -f $(RUN_DIR)/4_place_legal.odb
 
 # Clock tree, on the scan-stitched database
 CTS_INPUT ?= 5_scan.odb
@@ -90,10 +92,12 @@ export CTS_INPUT
 cts: $(RUN_DIR)/6_cts.odb
 
 $(RUN_DIR)/cts.sha: FORCE
-	@$(STAMP) $@ "$(CTS_INPUT)" flow/common.tcl flow/multi_corner.tcl flow/cts.tcl flow/layer_rc_fitted.tcl $(FUNC_SDC)
+	@$(STAMP) $@ "$(CTS_INPUT)" flow/common.tcl flow/multi_corner.tcl flow/cts.tcl flow/mirror.tcl flow/layer_rc_fitted.tcl $(FUNC_SDC)
 
 $(RUN_DIR)/6_cts.odb: $(RUN_DIR)/cts.sha $(RUN_DIR)/$(CTS_INPUT)
 	$(TIMED) -o $(LOG_DIR)/6_cts.time $(OPENROAD) -log $(LOG_DIR)/6_cts.log flow/cts.tcl
+	MIRROR_INPUT=$(RUN_DIR)/6_cts_legal.odb MIRROR_OUTPUT=$@ $(OPENROAD) -log $(LOG_DIR)/6_cts_mirror.log flow/mirror.tcl
+	rm -f $(RUN_DIR)/6_cts_legal.odb
 
 # Global route, with repair and fill
 global_route: $(RUN_DIR)/7_global_route.odb
@@ -116,21 +120,18 @@ $(RUN_DIR)/8_route.odb: $(RUN_DIR)/route.sha $(RUN_DIR)/7_global_route.odb
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(LOG_DIR)/8_route.log flow/route.tcl
 
 # ECO round on the routed database
-# Sign-off's SPEF is read for each corner where it is newer than the routed
-# database, and the routed database is extracted otherwise. Only the nets
-# that the repair changes are rerouted, with every other net held as it was.
-# When no endpoint is below the margins, the stage copies its input. The
-# setup margin is the routed stage's (doc/margins.rst).
-ECO_SPEF_SS ?= $(BUILD)/signoff/saat_slice/parasitics/SS.spef
-ECO_SPEF_FF ?= $(BUILD)/signoff/saat_slice/parasitics/FF.spef
+# The routed database is extracted in the stage. Only the nets that the
+# repair changes are rerouted, with every other net held as it was. When no
+# endpoint is below the margins, the stage copies its input. The setup
+# margin is the routed stage's (doc/margins.rst).
 ECO_SETUP_MARGIN_PS ?= 5
 ECO_HOLD_MARGIN_PS ?= 5
-export ECO_SPEF_SS ECO_SPEF_FF ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS
+export ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS
 .PHONY: eco eco-check eco-check-bad
 eco: $(RUN_DIR)/8_eco.odb
 
 $(RUN_DIR)/eco.sha: FORCE
-	@$(STAMP) $@ "$(ECO_SPEF_SS) $(ECO_SPEF_FF) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS)" \
+	@$(STAMP) $@ "$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS)" \
 	  flow/common.tcl flow/multi_corner.tcl flow/eco.tcl flow/eco_route.tcl flow/layer_rc_fitted.tcl $(FUNC_SDC)
 
 $(RUN_DIR)/8_eco.odb: $(RUN_DIR)/eco.sha $(RUN_DIR)/8_route.odb
@@ -177,7 +178,10 @@ $(RUN_DIR)/9_final.odb: $(RUN_DIR)/final.sha $(RUN_DIR)/$(FINAL_INPUT)
 PLATFORM_LEFS = $(shell echo 'source $(PLATFORM_DIR)/platform.tcl; puts $$::platform_lef' | tclsh)
 GDS_CELLS = $(foreach vt,$(shell echo 'source $(PLATFORM_DIR)/platform.tcl; puts $$::platform_vt_list' | tclsh),\
   $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
-$(RUN_DIR)/9_final.gds: $(RUN_DIR)/9_final.odb flow/stream_gds.py
+$(RUN_DIR)/stream.sha: FORCE
+	@$(STAMP) $@ "" flow/stream_gds.py
+
+$(RUN_DIR)/9_final.gds: $(RUN_DIR)/stream.sha $(RUN_DIR)/9_final.odb
 	$(TIMED) -o $(LOG_DIR)/9_stream.time klayout -zz -r flow/stream_gds.py \
 	  -rd def_file=$(RUN_DIR)/9_final.def -rd lefs="$(PLATFORM_LEFS)" -rd gds_in="$(GDS_CELLS)" \
 	  -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd top=$(TOP) -rd allow_empty='fakeram.*' \
@@ -233,7 +237,10 @@ $(MODEL_DIR)/$(TOP)_%.lib: $(RUN_DIR)/views.sha $(RUN_DIR)/9_final.odb $(RUN_DIR
 	@mkdir -p $(LOG_DIR)
 	VIEW_CORNER=$* VIEW_MODE= $(TIMED) -o $(LOG_DIR)/views_$*.time $(OPENROAD) -log $(LOG_DIR)/views_$*.log flow/views.tcl
 
-$(VIEW_DIR)/$(TOP)_%.lib: $(MODEL_DIR)/$(TOP)_%.lib flow/liberty_pg_pins.py
+$(RUN_DIR)/pg_pins.sha: FORCE
+	@$(STAMP) $@ "" flow/liberty_pg_pins.py
+
+$(VIEW_DIR)/$(TOP)_%.lib: $(MODEL_DIR)/$(TOP)_%.lib $(RUN_DIR)/pg_pins.sha
 	python3 flow/liberty_pg_pins.py $< $@ | tee $(LOG_DIR)/views_$*_pg_pins.log
 
 $(VIEW_DIR)/$(TOP)_%.sdc: $(RUN_DIR)/views.sha $(RUN_DIR)/9_final.odb $(RUN_DIR)/9_final_ss.spef $(RUN_DIR)/9_final_ff.spef
@@ -393,3 +400,34 @@ ci:
 
 clean-run:
 	rm -rf $(RUN_DIR)
+
+# Functional ECO 1 sources
+# The patch in eco/ is applied to a copy of the RTL, bench and design.json,
+# and the copy's design.json names its files from the project's root.
+ECO1 := saat_slice_eco1
+ECO1_DIR := $(BUILD)/$(ECO1)
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_PATCH := eco/eco1.patch
+.PHONY: eco1-sources
+eco1-sources: $(ECO1_SRC)/design.json
+
+$(ECO1_DIR)/sources.sha: FORCE
+	@$(STAMP) $@ "$(ECO1_SRC)" $(DESIGN_JSON) $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(ECO1_PATCH)
+
+$(ECO1_SRC)/design.json: $(ECO1_DIR)/sources.sha
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb $(ECO1_SRC)/
+	patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --reject-file=- < $(ECO1_PATCH)
+	sed -e 's#"\(rtl\|tb\)/#"$(ECO1_SRC)/\1/#' $(DESIGN_JSON) > $@.tmp
+	mv $@.tmp $@
+
+# Stage checksums of the block's build
+# Two clean builds of one commit must list the same sums.
+STAGE_FILES := 1_synth.v 2_floorplan.odb 3_pdn.odb 4_place.odb 5_scan.odb 6_cts.odb 7_global_route.odb \
+  8_route.odb 8_eco.odb 9_final.odb 9_final.def 9_final.v 9_final_ss.spef 9_final_ff.spef 9_final.gds
+.PHONY: checksums
+checksums:
+	@mkdir -p $(RUN_DIR)/reports
+	scripts/stage_checksums.sh $(RUN_DIR) $(STAGE_FILES) > $(RUN_DIR)/reports/checksums.txt
+	cat $(RUN_DIR)/reports/checksums.txt

@@ -249,8 +249,8 @@ repair_timing -hold -hold_margin 15
 read_port_budgets
 
 # Legalize and connect supplies
+# Cells are mirrored in a session of their own after this stage (flow/mirror.tcl).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 connect_supplies
 
@@ -262,4 +262,4 @@ check_slvt cts
 check_constrained cts
 report_stage cts [list macro_lead_ff_ps [report_macro_lead cts]]
 
-write_db $::run_dir/6_cts.odb
+write_db $::run_dir/6_cts_legal.odb

@@ -34,31 +34,20 @@ if {[info exists ::env(ECO_EXTRACT_TO)]} {
   exit 0
 }
 
-# Extract where sign-off's SPEF is missing or older than the routed database
+# Extract the routed database at both corners
+# The stage reads its own extraction and never a SPEF of another step, so
+# that it gives the same result whatever was built before it.
 set extracted $::run_dir/8_eco_input.spef
-set spef_files {}
-foreach corner {ss ff} {
-  set spef $::env(ECO_SPEF_[string toupper $corner])
-  if {![file exists $spef]} {
-    progress "$spef not found, $corner takes the extraction of $input"
-    set spef $extracted
-  } elseif {[file mtime $spef] < [file mtime $input]} {
-    progress "$spef is older than $input, $corner takes the extraction of $input"
-    set spef $extracted
-  }
-  dict set spef_files $corner $spef
+file delete $extracted
+file mkdir $::run_dir/logs
+set ::env(ECO_EXTRACT_TO) $extracted
+if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+    -log $::run_dir/logs/8_eco_extract.log $eco_script >@ stdout 2>@ stderr} message]} {
+  fail "eco: extraction: $message"
 }
-if {$extracted in [dict values $spef_files]} {
-  file delete $extracted
-  file mkdir $::run_dir/logs
-  set ::env(ECO_EXTRACT_TO) $extracted
-  if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
-      -log $::run_dir/logs/8_eco_extract.log $eco_script >@ stdout 2>@ stderr} message]} {
-    fail "eco: extraction: $message"
-  }
-  unset ::env(ECO_EXTRACT_TO)
-  progress "extracted $input into $extracted"
-}
+unset ::env(ECO_EXTRACT_TO)
+progress "extracted $input into $extracted"
+set spef_files [dict create ss $extracted ff $extracted]
 
 # Read the routed database and the functional constraints
 load_corners

@@ -47,7 +47,6 @@ read_port_budgets 5
 repair_timing -hold -hold_margin 10
 read_port_budgets
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 route_or_fail -end_incremental -congestion_report_file $::report_dir/grt_congestion_repair.rpt
 
@@ -71,5 +70,26 @@ estimate_parasitics -global_routing
 read_port_budgets
 check_constrained grt
 report_stage grt [list macro_lead_ff_ps [report_macro_lead grt]]
+
+# Clear the pin access points
+# pin_access stores them in a thread-dependent order, so two runs would write
+# different databases, and the detailed router computes them again.
+set block [ord::get_db_block]
+set patterns 0
+foreach inst [$block getInsts] {
+  set patterns [expr {max($patterns, [$inst getPinAccessIdx] + 1)}]
+  $inst setPinAccessIdx -1
+}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index 0} {$index < $patterns} {incr index} {
+          $mpin clearPinAccess $index
+        }
+      }
+    }
+  }
+}
 
 write_db $::run_dir/7_global_route.odb

@@ -30,6 +30,13 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
 }
+# Sort instances by name
+# Handles print as memory addresses, which change from run to run.
+proc unique_insts {block insts} {
+  set names [lsort -unique [lmap inst $insts {$inst getName}]]
+  return [lmap name $names {$block findInst $name}]
+}
+
 proc site_is_free {occupied y x0 x1} {
   if {![dict exists $occupied $y]} { return 1 }
   foreach span [dict get $occupied $y] {
@@ -58,7 +65,7 @@ foreach port {rst_n ring_rst_n apb_rst_n} {
     }
   }
   set gates {}
-  foreach inst [lsort -unique $moved] {
+  foreach inst [unique_insts $block $moved] {
     if {![[$inst getMaster] isSequential]} { lappend gates $inst }
   }
   foreach inst $gates {
@@ -68,7 +75,7 @@ foreach port {rst_n ring_rst_n apb_rst_n} {
       if {$fanin ne "NULL"} { lappend moved $fanin }
     }
   }
-  set moved [lsort -unique $moved]
+  set moved [unique_insts $block $moved]
   if {[llength $moved] > 40} {
     fail "place: $port reaches [llength $moved] cells through its synchroniser and bypass"
   }
@@ -164,8 +171,8 @@ estimate_parasitics -placement
 repair_design
 
 # Legalize
+# Cells are mirrored in a session of their own after this stage (flow/mirror.tcl).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 connect_supplies
 
@@ -216,4 +223,4 @@ foreach {key value} [list \
 }
 close $summary
 
-write_db $::run_dir/4_place.odb
+write_db $::run_dir/4_place_legal.odb

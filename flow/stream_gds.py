@@ -71,7 +71,10 @@ def main():
     if errors:
         return 1
 
-    result.write(out)
+    # Write without dates, so that two builds give the same file
+    save = pya.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    result.write(out, save)
     print("stream: wrote %s" % out)
     return 0
 
