@@ -175,8 +175,8 @@ Address  Name             Access Domain Reset   Description
 0x000    ``ID``           RO     APB    --      identification, reads 0x5AA7_0001
 0x004    ``BRIDGE``       RO     APB    --      bit 0: core in reset; bit 1: the last core access ended
                                                 with an error
-0x100    ``CONTROL``      WO     core   --      write 1 to bit 0 to clear the counters 0x10C to 0x120;
-                                                reads 0 without error
+0x100    ``CONTROL``      WO     core   --      write 1 to bit 0 to clear the counters 0x10C to 0x120
+                                                and, from ECO 1, ``STALLS``; reads 0 without error
 0x104    ``SHIFT``        RW     core   0       bits 3:0: bucket shift, taken when a query opens
 0x108    ``STATUS``       RO     core   --      bit 0 query open; bit 1 sweep; bit 2 rebuild; bit 3
                                                 draining; bits 15:8 tag of the current or last query
@@ -187,15 +187,22 @@ Address  Name             Access Domain Reset   Description
 0x11C    ``OVERFLOWS``    RO     core   0       queries whose trailer has ``overflow`` set
 0x120    ``REBUILDS``     RO     core   0       candidate list rebuilds started
 0x124    ``BANKS``        RO     core   8       the ``BANKS`` parameter
+0x128    ``STALLS``       RO     core   0       ECO 1: cycles in which a posting beat waits
+                                                (``post_valid`` high, ``post_ready`` low)
 ======== ================ ====== ====== ======= =========================================================
 
 The core registers take their reset values from ``rst_n``. ``BRIDGE`` bit 1 is cleared by ``apb_rst_n`` and by
 the next core access that succeeds. Counters are 32 bits wide and wrap. With eight banks every 14-bit ID is in
 range, so ``DROP_IDS`` stays 0. ``STATUS`` shows the state of one cycle before the read, and its tag is 0 until
 the first query after a core reset opens.
-Reserved bits read 0 and ignore writes. An access to any other address (including 0x128 to 0x13C) ends with
-``apb_pslverr`` high, reads 0 and has no effect. A write to a read-only register is ignored and ends without
-error.
+Reserved bits read 0 and ignore writes. An access to any other address (including 0x12C to 0x13C, and 0x128
+in release 1.0) ends with ``apb_pslverr`` high, reads 0 and has no effect. A write to a read-only register is
+ignored and ends without error.
+
+``STALLS`` is the change of ECO 1 (release 1.1). It counts the rising edges of ``clk`` at which
+``post_valid`` is high and ``post_ready`` is low, whatever the reason for the wait (see Postings). Edges in a
+core reset, up to and including the edge at which the reset ends, are not counted. A counted edge is added at
+the next rising edge of ``clk``, so the count lags the port by one cycle.
 
 Ring
 ----

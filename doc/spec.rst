@@ -253,6 +253,14 @@ The core's reset flag reaches the APB side through a ``sync_cell``. While the fl
 at once with ``apb_pslverr`` high and read data 0, and an access that is waiting for its acknowledge ends the
 same way. The ring stages have no path to the other domains.
 
+ECO 1 (release 1.1) adds one read-only core register, ``STALLS`` at 0x128, which counts the cycles in which a
+posting beat waits (``interface.rst``, Registers). No port, clock, mode or other register changes. The posting
+input flags a cycle in which ``post_valid`` is high and its ready flop is low. The flag is taken from the flop
+rather than from ``post_ready``, which differs from it only during a core reset, when nothing is counted. The
+register bridge registers the flag with the other counter events and counts it beside them, so ``STALLS`` is
+reset and cleared with them. The APB slave passes core words up to 10 to the bridge, where release 1.0 stopped
+at 9.
+
 Floorplan
 ---------
 
@@ -399,6 +407,39 @@ Run                             Content
                                 each pass
 =============================== ==================================================================================
 
+STALLS checks of ECO 1
+~~~~~~~~~~~~~~~~~~~~~~
+
+From ECO 1 the model also counts ``STALLS``. At every rising edge of ``clk`` it takes ``post_valid``,
+``post_ready`` and the core reset as the testbench sees them, through an event flop and a counter as the
+register bridge does. The testbench cannot see the core cycle in which a ``CONTROL`` clear acts, so from the
+start of a clear access until it ends the model keeps a low and a high count. A read of ``STALLS`` must lie
+between the low count at its start and the high count at its end, and a read during which neither count moved
+becomes the model's count. While no beat waits and no clear is open the two counts are equal, so the check is
+exact. ECO 1 adds no run. These steps of the twelve runs check ``STALLS``:
+
+=============================== ==================================================================================
+Run                             Step and check
+=============================== ==================================================================================
+every run                       ``STALLS`` is read with the other counters after the traffic and with the reset
+                                values, and must equal the model's count. ``test=ring`` has no postings and must
+                                read 0.
+``test=random``, seeds 1 to 3   reads among the APB accesses beside the traffic, within the model's range
+``test=apb``                    the reset value, reads at 0x128 and 0x12B without error, an ignored write, and
+                                ``apb_pslverr`` at 0x12C to 0x13C. A drain held by ``result_ready`` with the
+                                next query ended behind it makes a beat wait, and ``STALLS`` is read, cleared by
+                                ``CONTROL`` and read twice more 100 cycles apart. A beat is then offered through a
+                                core reset of 600 cycles and the sweep after it. The first core access after the
+                                reset reads ``STALLS``, and the exact check once the beat is taken shows whether
+                                an edge of the reset was counted.
+``test=holds``                  two reads 300 cycles apart while a dropped beat waits for a rebuild pass, which
+                                must differ by at least 300
+``test=resets``, seeds 1 to 3   after the SHIFT read placed at the end of a core reset, the first core access
+                                without error reads ``STALLS`` while the sweep refuses the next first header
+=============================== ==================================================================================
+
+No run reaches the wrap at 32 bits.
+
 Resets
 ~~~~~~
 
@@ -506,3 +547,6 @@ address cut out as free inputs. These may then take any value in any cycle, so t
 slice can do. It closes by induction with lemmas on the markers in flight in every queue and bank pipeline.
 Every proof starts with the core reset asserted, so it covers every state that the slice can reach after a
 reset.
+
+On the RTL of ECO 1 the same draw gives the same result, 30 of 30 and 18 of 20 with the same two survivors,
+whose logic ECO 1 does not change. None of the drawn mutants falls in the ``STALLS`` logic.

@@ -20,7 +20,7 @@ seq_model=$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v
 bench=tests/xstate/xstate_tb.sv
 models=(tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv)
 
-for tool in iverilog vvp tclsh timeout; do
+for tool in iverilog vvp python3 timeout; do
   command -v "$tool" >/dev/null || fail "$tool is not installed"
 done
 for file in "$bench" "${models[@]}" "$seq_model"; do
@@ -48,7 +48,8 @@ else
   [ -f "$design" ] || fail "missing $design"
   work=${XSTATE_WORK:-build/xstate}/rtl
   mkdir -p "$work"
-  read -r -a sources <<< "$(tclsh flow/design_files.tcl "$design" files)" || fail "cannot read $design"
+  read -r -a sources <<< "$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")" \
+    || fail "cannot read $design"
   [ ${#sources[@]} -gt 0 ] || fail "no RTL files in $design"
   for file in "${sources[@]}"; do
     [ -f "$file" ] || fail "missing $file"
