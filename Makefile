@@ -259,11 +259,39 @@ OWN_CHECKS ?=
 OWN_MAKE := $(MAKE)
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := $(BUILD)/signoff/saat_slice
-signoff: $(RUN_DIR)/9_final.gds
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
-	for check in $(OWN_CHECKS); do $(OWN_MAKE) $$check || status=1; done; \
+# The block's sign-off and own checks run beside the ECO's build, and the
+# ECO's sign-off starts once the block's has recorded its figures. Each step
+# leaves its exit status in SIGNOFF_STATUS.
+SIGNOFF_STATUS := $(BUILD)/signoff/status
+.PHONY: signoff-block signoff-block-checks signoff-eco1 signoff-eco1-checks
+signoff:
+	@mkdir -p $(SIGNOFF_STATUS)
+	rm -f $(SIGNOFF_STATUS)/*
+	$(MAKE) -j2 signoff-block-checks signoff-eco1-checks
+	@status=0; \
+	for step in block block-checks eco1 eco1-checks; do \
+	  if [ "$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null)" = 0 ]; then echo "signoff: $$step passed"; \
+	  else echo "signoff: $$step FAILED"; status=1; fi; \
+	done; \
 	exit $$status
+
+signoff-block: $(RUN_DIR)/9_final.gds
+	@mkdir -p $(SIGNOFF_STATUS)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(LOG_DIR)/signoff.log; \
+	echo $$? > $(SIGNOFF_STATUS)/block
+
+signoff-block-checks: signoff-block
+	status=0; for check in $(OWN_CHECKS); do $(OWN_MAKE) $$check || status=1; done; \
+	echo $$status > $(SIGNOFF_STATUS)/block-checks
+
+signoff-eco1: eco1-final signoff-block
+	signoff run $(ECO1_CONFIG) --out $(BUILD)/signoff/$(ECO1) -j $(SIGNOFF_JOBS) --record 2>&1 \
+	  | tee $(ECO1_DIR)/logs/signoff.log; \
+	echo $$? > $(SIGNOFF_STATUS)/eco1
+
+signoff-eco1-checks: signoff-eco1
+	status=0; for check in $(ECO1_CHECKS); do $(OWN_MAKE) $$check || status=1; done; \
+	echo $$status > $(SIGNOFF_STATUS)/eco1-checks
 
 # Scan chains
 # The stitched database is kept only if its chains pass the scan check.
@@ -395,6 +423,7 @@ routed-image: $(RUN_DIR)/9_final.gds
 
 # Continuous integration: sources, flow through placement, early sign-off, placed check
 SIGNOFF_CONFIG := signoff/saat_slice.toml
+ECO1_CONFIG := signoff/saat_slice_eco1.toml
 ci:
 	bash .ci/run
 
@@ -431,3 +460,125 @@ checksums:
 	@mkdir -p $(RUN_DIR)/reports
 	scripts/stage_checksums.sh $(RUN_DIR) $(STAGE_FILES) > $(RUN_DIR)/reports/checksums.txt
 	cat $(RUN_DIR)/reports/checksums.txt
+
+# Functional ECO 1 on the block's final database
+# The patched copy is synthesised with the block's script. The patch is
+# built by simulation against the final netlist and applied with every
+# existing cell held, then checked by simulation, by an equivalence check cut
+# at the registers and by the scan check. Two rounds of the ECO stage follow,
+# each repairing only the patch's own cells and nets: the first on placement
+# parasitics before it routes the patch, the second on the extraction. The
+# final views come from the block's final stage.
+ECO1_BASE := $(BUILD)/saat_slice
+ECO1_RTL = $(patsubst $(CURDIR)/%,$(ECO1_SRC)/%,$(RTL_FILES))
+ECO1_PATCH_ARGS = --platform $(PLATFORM_DIR)/platform.tcl --ignore-output 'scan_out*'
+ECO1_MAKE = $(MAKE) RUN_DIR=$(ECO1_DIR) FINAL_INPUT=8_eco1.odb SIGNOFF_OUT=$(BUILD)/signoff/$(ECO1)
+.PHONY: eco1 eco1-final
+eco1: $(ECO1_DIR)/8_eco1.odb
+
+$(ECO1_DIR)/synth.sha: $(ECO1_SRC)/design.json FORCE
+	@$(STAMP) $@ "$(CORE_PERIOD_PS) $(TOP)" $(ECO1_SRC)/design.json $(ECO1_RTL) flow/synth.tcl flow/synth_summary.tcl
+
+$(ECO1_DIR)/1_synth.v: $(ECO1_DIR)/synth.sha $(PLATFORM_DIR)/platform.tcl
+	@mkdir -p $(ECO1_DIR)/logs
+	TMPDIR=/tmp RUN_DIR=$(ECO1_DIR) TOP=$(TOP) RTL_FILES="$(ECO1_RTL)" ABC_CLOCK_PS=$(CORE_PERIOD_PS) \
+	  yosys -q -l $(ECO1_DIR)/logs/1_synth.log -c flow/synth.tcl
+	tclsh flow/synth_summary.tcl $(ECO1_DIR)/reports/synth_stat.json $(ECO1_DIR)/reports/synth_summary.txt $(SLVT_CAP_PCT)
+
+# Build, apply and check the patch
+# Each new scan flop adds one flop and one inversion to its chain, and the
+# chain report keeps the block's wire lengths.
+$(ECO1_DIR)/patch.sha: FORCE
+	@$(STAMP) $@ "" flow/common.tcl flow/eco_patch.py flow/eco1_apply.tcl scripts/netlist_cec.py \
+	  scripts/check_scan.tcl eco/eco1_patterns.txt
+
+$(ECO1_DIR)/eco1_placed.odb: $(ECO1_DIR)/patch.sha $(ECO1_DIR)/1_synth.v $(ECO1_BASE)/9_final.odb
+	@mkdir -p $(ECO1_DIR)/logs $(ECO1_DIR)/reports
+	python3 flow/eco_patch.py $(ECO1_PATCH_ARGS) --patterns eco/eco1_patterns.txt \
+	  --database $(ECO1_BASE)/9_final.v --target $(ECO1_DIR)/1_synth.v --patch $(ECO1_DIR)/eco1_patch.tcl
+	cp $(ECO1_BASE)/reports/sync_flops.txt $(ECO1_DIR)/reports/sync_flops.txt
+	RUN_DIR=$(ECO1_DIR) ECO1_INPUT=$(ECO1_BASE)/9_final.odb ECO1_PATCH=$(ECO1_DIR)/eco1_patch.tcl \
+	  SYNC_FLOPS=$(ECO1_DIR)/reports/sync_flops.txt \
+	  $(TIMED) -o $(ECO1_DIR)/logs/eco1_apply.time $(OPENROAD) -log $(ECO1_DIR)/logs/eco1_apply.log flow/eco1_apply.tcl
+	python3 flow/eco_patch.py $(ECO1_PATCH_ARGS) --patterns eco/eco1_patterns.txt --seed 2 --check \
+	  --database $(ECO1_DIR)/eco1_placed.v --target $(ECO1_DIR)/1_synth.v
+	python3 scripts/netlist_cec.py $(ECO1_PATCH_ARGS) --work $(ECO1_DIR)/cec \
+	  --counterexample $(ECO1_DIR)/eco1_counterexample.txt $(ECO1_DIR)/1_synth.v $(ECO1_DIR)/eco1_placed.v
+	CHECK_ODB=$@ SYNC_FLOPS=$(ECO1_DIR)/reports/sync_flops.txt \
+	  $(OPENROAD) -log $(ECO1_DIR)/logs/eco1_scan_check.log scripts/check_scan.tcl
+	awk 'NR == FNR { if ($$1 ~ /^[0-9]+$$/) added[$$1] = $$3 - $$2; next } \
+	  $$1 ~ /^[0-9]+$$/ { $$3 += added[$$1]; $$4 += added[$$1] } { print }' \
+	  $(ECO1_DIR)/reports/eco1_chains.txt $(ECO1_BASE)/reports/scan_chains.txt > $(ECO1_DIR)/reports/scan_chains.txt
+
+# Route the patch's nets, then repair the patch's logic
+$(ECO1_DIR)/eco.sha: FORCE
+	@$(STAMP) $@ "$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS)" \
+	  flow/common.tcl flow/multi_corner.tcl flow/eco.tcl flow/eco_route.tcl flow/layer_rc_fitted.tcl $(FUNC_SDC)
+
+$(ECO1_DIR)/eco1_routed.odb: $(ECO1_DIR)/eco.sha $(ECO1_DIR)/eco1_placed.odb
+	cut -d' ' -f1 $(ECO1_DIR)/reports/eco1_new_cells.txt > $(ECO1_DIR)/reports/eco1_scope_cells.txt
+	RUN_DIR=$(ECO1_DIR) ECO_INPUT=$(ECO1_DIR)/eco1_placed.odb ECO_OUTPUT=$@ ECO_TAG=eco1_route ECO_REPAIR=placement \
+	  ECO_NETS=$(ECO1_DIR)/reports/eco1_nets.txt \
+	  ECO_SCOPE_CELLS=$(ECO1_DIR)/reports/eco1_scope_cells.txt ECO_SCOPE_NETS=$(ECO1_DIR)/reports/eco1_nets.txt \
+	  $(TIMED) -o $(ECO1_DIR)/logs/eco1_routed.time $(OPENROAD) -log $(ECO1_DIR)/logs/eco1_routed.log flow/eco.tcl
+
+$(ECO1_DIR)/8_eco1.odb: $(ECO1_DIR)/eco1_routed.odb
+	RUN_DIR=$(ECO1_DIR) ECO_INPUT=$< ECO_OUTPUT=$@ ECO_TAG=eco1_repair \
+	  ECO_SCOPE_CELLS=$(ECO1_DIR)/reports/eco1_scope_cells.txt ECO_SCOPE_NETS=$(ECO1_DIR)/reports/eco1_nets.txt \
+	  $(TIMED) -o $(ECO1_DIR)/logs/8_eco1.time $(OPENROAD) -log $(ECO1_DIR)/logs/8_eco1.log flow/eco.tcl
+
+# Final views of the ECO, from the block's final stage
+eco1-final: $(ECO1_DIR)/8_eco1.odb
+	$(ECO1_MAKE) $(ECO1_DIR)/9_final.gds
+
+# Own checks of ECO 1
+# The block's checks run on the ECO's final database through a make of its
+# own folder. The wire check compares every net with the block's final
+# database, and the abstract must equal the block's in size and pins.
+ECO1_CHECKS := eco1-scan-check eco1-scan-sim eco1-xstate eco1-xstate-final eco1-wires eco1-views eco1-lef \
+  eco1-clock-report eco1-rc-correlation eco1-slvt
+.PHONY: $(ECO1_CHECKS) eco1-lef-bad
+eco1-scan-check eco1-scan-sim eco1-views eco1-clock-report eco1-rc-correlation eco1-slvt: eco1-final
+eco1-scan-check:
+	$(ECO1_MAKE) scan-check-final
+eco1-scan-sim:
+	$(ECO1_MAKE) scan-sim-final
+eco1-views:
+	$(ECO1_MAKE) views
+eco1-clock-report:
+	$(ECO1_MAKE) clock-report
+eco1-rc-correlation:
+	$(ECO1_MAKE) rc-correlation
+eco1-slvt:
+	$(ECO1_MAKE) slvt-final
+
+eco1-xstate: $(ECO1_SRC)/design.json
+	DESIGN_JSON=$< XSTATE_WORK=$(ECO1_DIR)/xstate scripts/xstate_sim.sh
+
+eco1-xstate-final: eco1-final
+	XSTATE_WORK=$(ECO1_DIR)/xstate_final scripts/xstate_sim.sh $(ECO1_DIR)/9_final.v
+
+eco1-wires: eco1-final
+	cat $(ECO1_DIR)/reports/eco1_route_route_drc.rpt $(ECO1_DIR)/reports/eco1_repair_route_drc.rpt \
+	  > $(ECO1_DIR)/reports/eco1_route_drc.rpt
+	CHECK_INPUT=$(ECO1_BASE)/9_final.odb CHECK_OUTPUT=$(ECO1_DIR)/9_final.odb \
+	  CHECK_DRC=$(ECO1_DIR)/reports/eco1_route_drc.rpt CHECK_REPORT=$(ECO1_DIR)/reports/eco1_wires.txt \
+	  $(OPENROAD) -log $(ECO1_DIR)/logs/check_eco1_wires.log scripts/check_eco_wires.tcl
+
+eco1-lef: eco1-views
+	python3 scripts/compare_lef.py $(ECO1_BASE)/views/$(TOP).lef $(ECO1_DIR)/views/$(TOP).lef
+
+# The comparison is seen to fail on a copy with apb_clk two tracks along
+eco1-lef-bad: eco1-views
+	sed '0,/^ *RECT  3.984 0 4.008 0.084 ;/s//        RECT  4.032 0 4.056 0.084 ;/' $(ECO1_DIR)/views/$(TOP).lef \
+	  > $(ECO1_DIR)/views/moved_pin.lef
+	! python3 scripts/compare_lef.py $(ECO1_BASE)/views/$(TOP).lef $(ECO1_DIR)/views/moved_pin.lef \
+	  | tee $(ECO1_DIR)/logs/compare_lef_bad.log
+	grep -q 'pin apb_clk shapes differ' $(ECO1_DIR)/logs/compare_lef_bad.log
+
+# Frozen table of ECO 1 from the patch's lists
+# The generated file is committed, and the sign-off's frozen check fails
+# wherever the ECO removes a gate or adds a sink that the file does not list.
+.PHONY: eco1-frozen
+eco1-frozen: $(ECO1_DIR)/eco1_placed.odb
+	python3 scripts/eco1_frozen.py $(ECO1_DIR)/reports signoff/$(ECO1).frozen.toml

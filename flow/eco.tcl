@@ -1,8 +1,40 @@
 # ECO round on the routed database
 
 source [file join [file dirname [info script]] multi_corner.tcl]
+# Input, output and report names
+# The block's round reads the routed database. A functional ECO names its
+# own, with the nets that its patch changed (ECO_NETS), repair on placement
+# parasitics ahead of the patch's route (ECO_REPAIR=placement) or none
+# (ECO_REPAIR=0), and the cells and nets that repair may change
+# (ECO_SCOPE_CELLS and ECO_SCOPE_NETS).
 set input $::run_dir/8_route.odb
 set output $::run_dir/8_eco.odb
+set tag eco
+if {[info exists ::env(ECO_INPUT)]} { set input $::env(ECO_INPUT) }
+if {[info exists ::env(ECO_OUTPUT)]} { set output $::env(ECO_OUTPUT) }
+if {[info exists ::env(ECO_TAG)]} { set tag $::env(ECO_TAG) }
+set prefix [file rootname $output]
+set repair_mode extracted
+if {[info exists ::env(ECO_REPAIR)]} {
+  switch -- $::env(ECO_REPAIR) {
+    0 { set repair_mode none }
+    placement { set repair_mode placement }
+    1 { set repair_mode extracted }
+    default { fail "eco: ECO_REPAIR is 0, 1 or placement, not $::env(ECO_REPAIR)" }
+  }
+}
+set repair [expr {$repair_mode ne "none"}]
+set extract [expr {$repair_mode eq "extracted"}]
+proc read_names {variable} {
+  if {![info exists ::env($variable)]} { return {} }
+  set in [open $::env($variable) r]
+  set names [lsearch -all -inline -not [split [read $in] \n] {}]
+  close $in
+  return $names
+}
+set patch_nets [read_names ECO_NETS]
+set scope_cells [read_names ECO_SCOPE_CELLS]
+set scope_nets [read_names ECO_SCOPE_NETS]
 set setup_margin $::env(ECO_SETUP_MARGIN_PS)
 set hold_margin $::env(ECO_HOLD_MARGIN_PS)
 set eco_script [info script]
@@ -36,18 +68,23 @@ if {[info exists ::env(ECO_EXTRACT_TO)]} {
 
 # Extract the routed database at both corners
 # The stage reads its own extraction and never a SPEF of another step, so
-# that it gives the same result whatever was built before it.
-set extracted $::run_dir/8_eco_input.spef
-file delete $extracted
-file mkdir $::run_dir/logs
-set ::env(ECO_EXTRACT_TO) $extracted
-if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
-    -log $::run_dir/logs/8_eco_extract.log $eco_script >@ stdout 2>@ stderr} message]} {
-  fail "eco: extraction: $message"
+# that it gives the same result whatever was built before it. A round
+# that is not timed on extracted parasitics reads none.
+if {$extract} {
+  set extracted ${prefix}_input.spef
+  file delete $extracted
+  file mkdir $::run_dir/logs
+  set ::env(ECO_EXTRACT_TO) $extracted
+  if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+      -log $::run_dir/logs/[file tail $prefix]_extract.log $eco_script >@ stdout 2>@ stderr} message]} {
+    fail "eco: extraction: $message"
+  }
+  unset ::env(ECO_EXTRACT_TO)
+  progress "extracted $input into $extracted"
+  set spef_files [dict create ss $extracted ff $extracted]
+} else {
+  set spef_files {}
 }
-unset ::env(ECO_EXTRACT_TO)
-progress "extracted $input into $extracted"
-set spef_files [dict create ss $extracted ff $extracted]
 
 # Read the routed database and the functional constraints
 load_corners
@@ -93,31 +130,33 @@ dict for {corner spef} $spef_files {
 
 # Fail on routed nets without parasitics
 # Only drivers without wires (unloaded inputs, dummy clock loads) may lack them.
-set text [capture { report_parasitic_annotation -report_unannotated }]
-set unannotated 0
-set bare 0
-foreach line [split $text \n] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} continue
-  incr unannotated
-  if {[string first / $name] >= 0} {
-    set term [$block findITerm $name]
-  } else {
-    set term [$block findBTerm $name]
+if {$extract} {
+  set text [capture { report_parasitic_annotation -report_unannotated }]
+  set unannotated 0
+  set bare 0
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    incr unannotated
+    if {[string first / $name] >= 0} {
+      set term [$block findITerm $name]
+    } else {
+      set term [$block findBTerm $name]
+    }
+    if {$term eq "NULL"} {
+      fail "eco: unannotated driver $name is not in the database"
+    }
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      incr bare
+      if {$bare <= 10} { puts "routed but not annotated: $name ([$net getName])" }
+    }
   }
-  if {$term eq "NULL"} {
-    fail "eco: unannotated driver $name is not in the database"
+  if {$bare} {
+    fail "eco: $bare routed nets have no parasitics at ss"
   }
-  set net [$term getNet]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    incr bare
-    if {$bare <= 10} { puts "routed but not annotated: $name ([$net getName])" }
-  }
+  progress "parasitics on every routed net, $unannotated unrouted drivers"
 }
-if {$bare} {
-  fail "eco: $bare routed nets have no parasitics at ss"
-}
-progress "parasitics on every routed net, $unannotated unrouted drivers"
 
 # Time shift paths and reset hold as the repair stages do
 release_scan_enable
@@ -138,9 +177,9 @@ proc count_below {corner path_delay margin} {
 
 # Report setup and hold per corner
 proc report_slack {label} {
-  global setup_margin hold_margin
+  global setup_margin hold_margin tag
   set figures {}
-  set out [open $::report_dir/eco_slack.txt a]
+  set out [open $::report_dir/${tag}_slack.txt a]
   set header [format "%-10s %-6s %10s %10s %6s %10s %10s %6s" stage corner setup_wns setup_tns below hold_wns hold_tns below]
   puts "eco: $header"
   if {$label eq "before"} { puts $out $header }
@@ -159,20 +198,26 @@ proc report_slack {label} {
   return $figures
 }
 progress "slack in ps, below = endpoints under the setup margin of $setup_margin or the hold margin of $hold_margin"
-file delete $::report_dir/eco_slack.txt
-set before [report_slack before]
-report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -digits 1 > $::report_dir/eco_before_setup.txt
-report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded -digits 1 > $::report_dir/eco_before_hold.txt
+file delete $::report_dir/${tag}_slack.txt
+set before {}
+if {$repair_mode eq "placement"} {
+  estimate_parasitics -placement
+}
+if {$repair} {
+  set before [report_slack before]
+  report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -digits 1 > $::report_dir/${tag}_before_setup.txt
+  report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded -digits 1 > $::report_dir/${tag}_before_hold.txt
+}
 
 # Copy the database when nothing needs repair
 set below 0
 dict for {corner row} $before {
   incr below [expr {[lindex $row 2] + [lindex $row 5]}]
 }
-if {!$below} {
+if {!$below && ![llength $patch_nets]} {
   file copy -force $input $output
   file mtime $output [clock seconds]
-  close [open $::report_dir/eco_route_drc.rpt w]
+  close [open $::report_dir/${tag}_route_drc.rpt w]
   progress "no endpoint below the margins, so $output is a copy of $input"
   exit 0
 }
@@ -203,19 +248,63 @@ proc snapshot {} {
 }
 
 # Open the round
+# The incremental global route covers only nets changed in its own session,
+# so a patch applied earlier is routed globally as a whole once repaired.
 remove_fillers
-global_route -start_incremental
+foreach name $patch_nets {
+  if {[$block findNet $name] eq "NULL"} {
+    fail "eco: patch net $name is not in $input"
+  }
+}
+if {![llength $patch_nets]} {
+  global_route -start_incremental
+}
 lassign [snapshot] cells_before nets_before
-progress "fillers removed, incremental global route started"
+progress "fillers removed, round opened"
+
+# Hold what repair may not change
+# With a scope, every other cell and net is kept as it is, so that a
+# functional ECO repairs only its own logic.
+set held {}
+if {[llength $scope_cells] || [llength $scope_nets]} {
+  set free_cells [dict create]
+  foreach name $scope_cells { dict set free_cells $name 1 }
+  set free_nets [dict create]
+  foreach name $scope_nets { dict set free_nets $name 1 }
+  foreach inst [$block getInsts] {
+    if {![dict exists $free_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $free_nets [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  progress "[llength $held] cells and nets held outside the scope"
+}
 
 # Repair setup, then hold
 # Setup is repaired by sizing, Vt and pin swaps only. Buffering, buffer
 # removal and cloning build new nets from the global routes, which no longer
-# match the routed nets (RSZ-0074 in run r11).
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning
-progress "setup repaired"
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
-progress "hold repaired"
+# match the routed nets (RSZ-0074 in run r11). On placement parasitics,
+# ahead of a patch's route, every move is allowed.
+if {$repair} {
+  if {$repair_mode eq "placement"} {
+    estimate_parasitics -placement
+    repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+  } else {
+    repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning
+  }
+  progress "setup repaired"
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+  progress "hold repaired"
+}
+foreach object $held {
+  $object setDoNotTouch 0
+}
 
 # Find new and resized cells
 set fresh {}
@@ -264,6 +353,9 @@ report_slack repaired
 
 # Collect the nets whose pins changed or moved
 set touched {}
+foreach name $patch_nets {
+  dict set touched $name 1
+}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
@@ -298,10 +390,20 @@ dict for {name flag} $touched {
 progress "$destroyed wires destroyed"
 
 # Close the round
-if {[catch {global_route -end_incremental -congestion_report_file $::report_dir/eco_congestion.rpt} message]} {
+# A patch's round routes every net globally, with the global-route stage's
+# layer reserves.
+if {[llength $patch_nets]} {
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.30
+  set_global_routing_layer_adjustment M4-M7 0.15
+  set command [list global_route -congestion_iterations 100]
+} else {
+  set command [list global_route -end_incremental]
+}
+if {[catch {{*}$command -congestion_report_file $::report_dir/${tag}_congestion.rpt} message]} {
   fail "eco: global route: $message"
 }
-progress "incremental global route done"
+progress "global route done"
 
 # Fill the rows again
 # The decap cells carry M1 obstructions, so the router must see them. The
@@ -319,10 +421,10 @@ connect_supplies
 progress "rows filled"
 
 # Write the patched layout and the global routes of the touched nets
-set route_def $::run_dir/8_eco_unrouted.def
-set route_nets $::run_dir/8_eco_nets.txt
-set route_guides $::run_dir/8_eco_guides.txt
-set route_wires $::run_dir/8_eco_wires.txt
+set route_def ${prefix}_unrouted.def
+set route_nets ${prefix}_nets.txt
+set route_guides ${prefix}_guides.txt
+set route_wires ${prefix}_wires.txt
 write_def $route_def
 set out [open $route_nets w]
 puts $out [join [lsort [dict keys $touched]] \n]
@@ -358,10 +460,10 @@ set ::env(ECO_ROUTE_DEF) $route_def
 set ::env(ECO_ROUTE_NETS) $route_nets
 set ::env(ECO_ROUTE_GUIDES) $route_guides
 set ::env(ECO_ROUTE_WIRES) $route_wires
-set ::env(ECO_ROUTE_DRC) $::report_dir/eco_route_drc.rpt
+set ::env(ECO_ROUTE_DRC) $::report_dir/${tag}_route_drc.rpt
 file delete $route_wires
 if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
-    -log $::run_dir/logs/8_eco_route.log [file join [file dirname $eco_script] eco_route.tcl] >@ stdout 2>@ stderr} message]} {
+    -log $::run_dir/logs/[file tail $prefix]_route.log [file join [file dirname $eco_script] eco_route.tcl] >@ stdout 2>@ stderr} message]} {
   fail "eco: detailed route of the touched nets: $message"
 }
 set route_seconds [expr {[clock seconds] - $route_start}]
@@ -466,9 +568,9 @@ foreach net [$block getNets] {
 if {$open} {
   fail "eco: $open nets unrouted"
 }
-set antennas [check_antennas -report_file $::report_dir/eco_antennas.txt]
+set antennas [check_antennas -report_file $::report_dir/${tag}_antennas.txt]
 if {$antennas} {
-  fail "eco: $antennas antenna violations, see $::report_dir/eco_antennas.txt"
+  fail "eco: $antennas antenna violations, see $::report_dir/${tag}_antennas.txt"
 }
 progress "no open nets or antenna violations"
 
@@ -480,12 +582,12 @@ progress "wrote $output"
 # Report on extracted parasitics
 define_process_corner -ext_model_index 0 rcx
 extract_parasitics -ext_model_file $::platform_kit/rcx_patterns.rules
-write_spef $::run_dir/8_eco.spef
+write_spef ${prefix}.spef
 foreach corner {ss ff} {
-  read_spef -corner $corner $::run_dir/8_eco.spef
+  read_spef -corner $corner ${prefix}.spef
 }
 set after [report_slack after]
-foreach corner {ss ff} {
+foreach corner [dict keys $before] {
   lassign [dict get $before $corner] setup_wns setup_tns setup_below hold_wns hold_tns hold_below
   lassign [dict get $after $corner] new_setup_wns new_setup_tns new_setup_below new_hold_wns new_hold_tns new_hold_below
   puts [format "eco: %s setup WNS %.1f -> %.1f ps, hold WNS %.1f -> %.1f ps, endpoints below margin %d -> %d" \
@@ -493,6 +595,6 @@ foreach corner {ss ff} {
     [expr {$setup_below + $hold_below}] [expr {$new_setup_below + $new_hold_below}]]
 }
 hold_scan_enable
-report_stage eco [list cells_added [llength $fresh] cells_resized [llength $resized] cells_removed $removed \
-  nets_rerouted [dict size $touched] route_s $route_seconds macro_lead_ff_ps [report_macro_lead eco]]
+report_stage $tag [list cells_added [llength $fresh] cells_resized [llength $resized] cells_removed $removed \
+  nets_rerouted [dict size $touched] route_s $route_seconds macro_lead_ff_ps [report_macro_lead $tag]]
 progress done

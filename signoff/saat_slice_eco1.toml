@@ -1,6 +1,6 @@
 # Score-at-a-time slice, functional ECO 1: sign-off configuration
 
-include = "signoff/saat_slice_eco1.limits.toml"
+include = ["signoff/saat_slice_eco1.limits.toml", "signoff/saat_slice_eco1.frozen.toml"]
 design = "build/saat_slice_eco1/src/design.json"
 
 [files]
