@@ -512,19 +512,27 @@ $(ECO1_DIR)/eco1_placed.odb: $(ECO1_DIR)/patch.sha $(ECO1_DIR)/1_synth.v $(ECO1_
 
 # Route the patch's nets, then repair the patch's logic
 $(ECO1_DIR)/eco.sha: FORCE
-	@$(STAMP) $@ "$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS)" \
+	@$(STAMP) $@ "$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO1_PLACED_MARGIN_PS)" \
 	  flow/common.tcl flow/multi_corner.tcl flow/eco.tcl flow/eco_route.tcl flow/layer_rc_fitted.tcl $(FUNC_SDC)
 
+# The first round repairs setup with a margin of ECO1_PLACED_MARGIN_PS,
+# because the STALLS carry chain lost 90 ps from placement parasitics to the
+# extraction of its route on the first trial.
+ECO1_PLACED_MARGIN_PS ?= 100
 $(ECO1_DIR)/eco1_routed.odb: $(ECO1_DIR)/eco.sha $(ECO1_DIR)/eco1_placed.odb
 	cut -d' ' -f1 $(ECO1_DIR)/reports/eco1_new_cells.txt > $(ECO1_DIR)/reports/eco1_scope_cells.txt
 	RUN_DIR=$(ECO1_DIR) ECO_INPUT=$(ECO1_DIR)/eco1_placed.odb ECO_OUTPUT=$@ ECO_TAG=eco1_route ECO_REPAIR=placement \
+	  ECO_SETUP_MARGIN_PS=$(ECO1_PLACED_MARGIN_PS) \
 	  ECO_NETS=$(ECO1_DIR)/reports/eco1_nets.txt \
-	  ECO_SCOPE_CELLS=$(ECO1_DIR)/reports/eco1_scope_cells.txt ECO_SCOPE_NETS=$(ECO1_DIR)/reports/eco1_nets.txt \
+	  ECO_SCOPE_CELLS=$(ECO1_DIR)/reports/eco1_scope_cells.txt \
 	  $(TIMED) -o $(ECO1_DIR)/logs/eco1_routed.time $(OPENROAD) -log $(ECO1_DIR)/logs/eco1_routed.log flow/eco.tcl
 
+# Hold is repaired to no margin in the second round, because the held scan
+# input paths of 1.0 lie within the block's ECO margin and a repair that
+# reaches a held cell stops (RSZ-3009).
 $(ECO1_DIR)/8_eco1.odb: $(ECO1_DIR)/eco1_routed.odb
-	RUN_DIR=$(ECO1_DIR) ECO_INPUT=$< ECO_OUTPUT=$@ ECO_TAG=eco1_repair \
-	  ECO_SCOPE_CELLS=$(ECO1_DIR)/reports/eco1_scope_cells.txt ECO_SCOPE_NETS=$(ECO1_DIR)/reports/eco1_nets.txt \
+	RUN_DIR=$(ECO1_DIR) ECO_INPUT=$< ECO_OUTPUT=$@ ECO_TAG=eco1_repair ECO_HOLD_MARGIN_PS=0 \
+	  ECO_SCOPE_CELLS=$(ECO1_DIR)/reports/eco1_scope_cells.txt \
 	  $(TIMED) -o $(ECO1_DIR)/logs/8_eco1.time $(OPENROAD) -log $(ECO1_DIR)/logs/8_eco1.log flow/eco.tcl
 
 # Final views of the ECO, from the block's final stage

@@ -1,12 +1,12 @@
 # ECO round on the routed database
 
 source [file join [file dirname [info script]] multi_corner.tcl]
+
 # Input, output and report names
 # The block's round reads the routed database. A functional ECO names its
 # own, with the nets that its patch changed (ECO_NETS), repair on placement
 # parasitics ahead of the patch's route (ECO_REPAIR=placement) or none
-# (ECO_REPAIR=0), and the cells and nets that repair may change
-# (ECO_SCOPE_CELLS and ECO_SCOPE_NETS).
+# (ECO_REPAIR=0), and the cells that repair may change (ECO_SCOPE_CELLS).
 set input $::run_dir/8_route.odb
 set output $::run_dir/8_eco.odb
 set tag eco
@@ -24,7 +24,7 @@ if {[info exists ::env(ECO_REPAIR)]} {
   }
 }
 set repair [expr {$repair_mode ne "none"}]
-set extract [expr {$repair_mode eq "extracted"}]
+set extract [expr {$repair_mode ne "none"}]
 proc read_names {variable} {
   if {![info exists ::env($variable)]} { return {} }
   set in [open $::env($variable) r]
@@ -34,7 +34,6 @@ proc read_names {variable} {
 }
 set patch_nets [read_names ECO_NETS]
 set scope_cells [read_names ECO_SCOPE_CELLS]
-set scope_nets [read_names ECO_SCOPE_NETS]
 set setup_margin $::env(ECO_SETUP_MARGIN_PS)
 set hold_margin $::env(ECO_HOLD_MARGIN_PS)
 set eco_script [info script]
@@ -57,9 +56,15 @@ proc capture {script} {
 # Extract the routed database in a session of its own
 # Extraction drops the router's patches from the database in memory, so the
 # ECO session must never write a database that it has extracted.
+# The wires of a patch's nets no longer reach all their pins, so they are
+# removed first and those nets take placement parasitics.
 if {[info exists ::env(ECO_EXTRACT_TO)]} {
   load_corners
   read_db $input
+  foreach name $patch_nets {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
   define_process_corner -ext_model_index 0 rcx
   extract_parasitics -ext_model_file $::platform_kit/rcx_patterns.rules
   write_spef $::env(ECO_EXTRACT_TO)
@@ -69,7 +74,7 @@ if {[info exists ::env(ECO_EXTRACT_TO)]} {
 # Extract the routed database at both corners
 # The stage reads its own extraction and never a SPEF of another step, so
 # that it gives the same result whatever was built before it. A round
-# that is not timed on extracted parasitics reads none.
+# without repair reads none.
 if {$extract} {
   set extracted ${prefix}_input.spef
   file delete $extracted
@@ -103,7 +108,7 @@ progress "read $input"
 # report below covers only the first corner.
 set routed 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr routed }
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getName] ni $patch_nets} { incr routed }
 }
 proc read_parasitics {corner spef} {
   utl::teeStringBegin
@@ -123,6 +128,9 @@ proc read_parasitics {corner spef} {
     fail "eco: $spef has $nets nets, $::input has $::routed routed nets"
   }
   progress "read $spef for $corner"
+}
+if {$repair_mode eq "placement"} {
+  estimate_parasitics -placement
 }
 dict for {corner spef} $spef_files {
   read_parasitics $corner $spef
@@ -147,7 +155,7 @@ if {$extract} {
       fail "eco: unannotated driver $name is not in the database"
     }
     set net [$term getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getName] ni $patch_nets} {
       incr bare
       if {$bare <= 10} { puts "routed but not annotated: $name ([$net getName])" }
     }
@@ -200,9 +208,6 @@ proc report_slack {label} {
 progress "slack in ps, below = endpoints under the setup margin of $setup_margin or the hold margin of $hold_margin"
 file delete $::report_dir/${tag}_slack.txt
 set before {}
-if {$repair_mode eq "placement"} {
-  estimate_parasitics -placement
-}
 if {$repair} {
   set before [report_slack before]
   report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -digits 1 > $::report_dir/${tag}_before_setup.txt
@@ -262,45 +267,40 @@ if {![llength $patch_nets]} {
 lassign [snapshot] cells_before nets_before
 progress "fillers removed, round opened"
 
-# Hold what repair may not change
-# With a scope, every other cell and net is kept as it is, so that a
-# functional ECO repairs only its own logic.
+# Hold the cells that repair may not change
+# With a scope, every other cell keeps its master and place, so that a
+# functional ECO repairs only its own logic. Nets stay free, because repair
+# stops on a held net (ODB-0373, RSZ-3006) instead of passing it by. A net
+# that repair changes is rerouted with the rest.
 set held {}
-if {[llength $scope_cells] || [llength $scope_nets]} {
+if {[llength $scope_cells]} {
   set free_cells [dict create]
   foreach name $scope_cells { dict set free_cells $name 1 }
-  set free_nets [dict create]
-  foreach name $scope_nets { dict set free_nets $name 1 }
   foreach inst [$block getInsts] {
     if {![dict exists $free_cells [$inst getName]] && ![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       lappend held $inst
     }
   }
-  foreach net [$block getNets] {
-    if {![dict exists $free_nets [$net getName]] && ![$net isDoNotTouch]} {
-      $net setDoNotTouch 1
-      lappend held $net
-    }
-  }
-  progress "[llength $held] cells and nets held outside the scope"
+  progress "[llength $held] cells held outside the scope"
 }
 
 # Repair setup, then hold
 # Setup is repaired by sizing, Vt and pin swaps only. Buffering, buffer
 # removal and cloning build new nets from the global routes, which no longer
-# match the routed nets (RSZ-0074 in run r11). On placement parasitics,
-# ahead of a patch's route, every move is allowed.
+# match the routed nets (RSZ-0074 in run r11). Ahead of a patch's route,
+# where the patch's nets take placement parasitics, every move is allowed,
+# and hold waits for the extraction of the next round.
 if {$repair} {
   if {$repair_mode eq "placement"} {
-    estimate_parasitics -placement
     repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+    progress "setup repaired"
   } else {
     repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning
+    progress "setup repaired"
+    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+    progress "hold repaired"
   }
-  progress "setup repaired"
-  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
-  progress "hold repaired"
 }
 foreach object $held {
   $object setDoNotTouch 0

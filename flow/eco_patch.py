@@ -613,6 +613,33 @@ def endpoints(netlist, ignored_outputs):
     return result
 
 
+def cone_cells(netlist, nets):
+    """Combinational cells in the fan-in cones of nets, up to flops, macros, clock gates and ports"""
+    seen = set()
+    stack = list(nets)
+    visited = set()
+    while stack:
+        net = stack.pop()
+        if net is None or net in visited:
+            continue
+        visited.add(net)
+        source = netlist.driver.get(net)
+        if source is None:
+            continue
+        if source[0] == "assign":
+            stack.append(source[1])
+            continue
+        if source[0] != "cell":
+            continue
+        name = source[1]
+        cell = netlist.cells[name]
+        if cell["model"]["kind"] != "comb" or name in seen:
+            continue
+        seen.add(name)
+        stack.extend(net for pin, net in cell["pins"].items() if pin in cell["model"]["inputs"])
+    return seen
+
+
 def compare(database, target, database_values, target_values, ignored_outputs):
     database_endpoints = endpoints(database, ignored_outputs)
     target_endpoints = endpoints(target, ignored_outputs)
@@ -1028,6 +1055,23 @@ def main():
                 return 1
             print("ECO_PATCH_CHECK: PASS (%d endpoints match)" % len(endpoints(target, args.ignore_output)))
             return 0
+
+        # Measure the change as synthesized
+        # The cones of the changed endpoints bound what the patch can add (in
+        # the target) and remove (in the database).
+        target_ends = endpoints(target, args.ignore_output)
+        database_ends = endpoints(database, args.ignore_output)
+        changed_keys = [key for key, kind in changed]
+        new_keys = ["%s/D" % instance for instance in new_flops]
+        target_cone = cone_cells(target, [target_ends[key][1] for key in changed_keys + new_keys])
+        database_cone = cone_cells(database, [database_ends[key][1] for key in changed_keys])
+        def cone_nets(netlist, cells):
+            return {net for name in cells for net in netlist.cells[name]["pins"].values() if not net.startswith("1'b")}
+        target_nets = cone_nets(target, set(target_cone) | set(new_flops))
+        database_nets = cone_nets(database, database_cone)
+        progress("synthesized size: %d cells in the target's cones of the change and %d new flops, on %d nets; "
+                 "%d cells in the database's cones of the changed endpoints, on %d nets" % (
+                     len(target_cone), len(new_flops), len(target_nets), len(database_cone), len(database_nets)))
 
         # Build the patch
         patch = Patch(database, target, database_values, target_values, args.bits, args.prefix, args.min_fraction)

@@ -79,3 +79,24 @@ reason = "only word accesses are defined, so address bits 1 and 0 are ignored; t
 what = "unread_input"
 names = ["apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register of the block has a writable bit above bit 3 (CONTROL bit 0, SHIFT bits 3 to 0)"
+
+# Targets of the ECO
+# The bounds come from the change as synthesized (runs/r14-repeatable-build-and-eco1.rst): 350 cells in the
+# patched netlist's cones of the changed endpoints and 33 new flops, with a quarter more for repair buffers;
+# 285 cells in the 1.0 netlist's cones of the changed endpoints; and the 632 and 529 nets of those cones with
+# the 33 clock leaves that take the new flops.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 479
+
+[[goal]]
+figure = "cells_removed"
+max = 285
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1194
