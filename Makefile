@@ -284,7 +284,7 @@ signoff-block-checks: signoff-block
 	status=0; for check in $(OWN_CHECKS); do $(OWN_MAKE) $$check || status=1; done; \
 	echo $$status > $(SIGNOFF_STATUS)/block-checks
 
-signoff-eco1: eco1-final signoff-block
+signoff-eco1: eco1-final eco1-frozen signoff-block
 	signoff run $(ECO1_CONFIG) --out $(BUILD)/signoff/$(ECO1) -j $(SIGNOFF_JOBS) --record 2>&1 \
 	  | tee $(ECO1_DIR)/logs/signoff.log; \
 	echo $$? > $(SIGNOFF_STATUS)/eco1
@@ -451,14 +451,17 @@ $(ECO1_SRC)/design.json: $(ECO1_DIR)/sources.sha
 	sed -e 's#"\(rtl\|tb\)/#"$(ECO1_SRC)/\1/#' $(DESIGN_JSON) > $@.tmp
 	mv $@.tmp $@
 
-# Stage checksums of the block's build
+# Stage checksums of the block's build and of ECO 1
 # Two clean builds of one commit must list the same sums.
 STAGE_FILES := 1_synth.v 2_floorplan.odb 3_pdn.odb 4_place.odb 5_scan.odb 6_cts.odb 7_global_route.odb \
   8_route.odb 8_eco.odb 9_final.odb 9_final.def 9_final.v 9_final_ss.spef 9_final_ff.spef 9_final.gds
+ECO1_STAGE_FILES := 1_synth.v eco1_placed.odb eco1_routed.odb 8_eco1.odb 9_final.odb 9_final.def 9_final.v \
+  9_final_ss.spef 9_final_ff.spef 9_final.gds
 .PHONY: checksums
 checksums:
 	@mkdir -p $(RUN_DIR)/reports
 	scripts/stage_checksums.sh $(RUN_DIR) $(STAGE_FILES) > $(RUN_DIR)/reports/checksums.txt
+	scripts/stage_checksums.sh $(ECO1_DIR) $(ECO1_STAGE_FILES) | sed 's#  #  $(ECO1)/#' >> $(RUN_DIR)/reports/checksums.txt
 	cat $(RUN_DIR)/reports/checksums.txt
 
 # Functional ECO 1 on the block's final database
@@ -585,8 +588,13 @@ eco1-lef-bad: eco1-views
 	grep -q 'pin apb_clk shapes differ' $(ECO1_DIR)/logs/compare_lef_bad.log
 
 # Frozen table of ECO 1 from the patch's lists
-# The generated file is committed, and the sign-off's frozen check fails
-# wherever the ECO removes a gate or adds a sink that the file does not list.
+# The generated file is committed. It is written again from the build's own
+# lists before the ECO's sign-off, which says whether it still equals the
+# committed one; the frozen check then fails on any removed cell or new sink
+# that the patch did not list, and on any moved cell.
 .PHONY: eco1-frozen
 eco1-frozen: $(ECO1_DIR)/eco1_placed.odb
 	python3 scripts/eco1_frozen.py $(ECO1_DIR)/reports signoff/$(ECO1).frozen.toml
+	if git diff --quiet -- signoff/$(ECO1).frozen.toml 2>/dev/null; then \
+	  echo "eco1-frozen: the frozen table equals the committed one"; \
+	else echo "eco1-frozen: the frozen table differs from the committed one"; fi

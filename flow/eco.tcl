@@ -24,7 +24,7 @@ if {[info exists ::env(ECO_REPAIR)]} {
   }
 }
 set repair [expr {$repair_mode ne "none"}]
-set extract [expr {$repair_mode ne "none"}]
+set extract [expr {$repair_mode eq "extracted"}]
 proc read_names {variable} {
   if {![info exists ::env($variable)]} { return {} }
   set in [open $::env($variable) r]
@@ -268,33 +268,68 @@ lassign [snapshot] cells_before nets_before
 progress "fillers removed, round opened"
 
 # Hold the cells that repair may not change
-# With a scope, every other cell keeps its master and place, so that a
-# functional ECO repairs only its own logic. Nets stay free, because repair
-# stops on a held net (ODB-0373, RSZ-3006) instead of passing it by. A net
-# that repair changes is rerouted with the rest.
+# On the extraction, every cell outside the scope keeps its master and
+# place, so that a functional ECO repairs only its own logic. Nets stay
+# free, because repair stops on a held net (ODB-0373, RSZ-3006) instead of
+# passing it by, and a net that repair changes is rerouted with the rest.
+# Ahead of a patch's route nothing is held, because buffering stops on a
+# held load (ODB-0370): only the patch's endpoints are timed there, and
+# any cell outside the scope that repair resizes gets its master back.
 set held {}
+set untimed {}
 if {[llength $scope_cells]} {
   set free_cells [dict create]
   foreach name $scope_cells { dict set free_cells $name 1 }
-  foreach inst [$block getInsts] {
-    if {![dict exists $free_cells [$inst getName]] && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend held $inst
+  if {$repair_mode eq "extracted"} {
+    foreach inst [$block getInsts] {
+      if {![dict exists $free_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
     }
+    progress "[llength $held] cells held outside the scope"
+  } elseif {$repair_mode eq "placement"} {
+    set patch_net_set [dict create]
+    foreach name $patch_nets { dict set patch_net_set $name 1 }
+    foreach pin [all_registers -data_pins] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || ![dict exists $patch_net_set [get_full_name $net]]} {
+        lappend untimed $pin
+      }
+    }
+    set_false_path -to $untimed
+    set_false_path -to [all_outputs]
+    estimate_parasitics -placement
+    progress "[llength $untimed] register inputs off the patch untimed for repair"
   }
-  progress "[llength $held] cells held outside the scope"
 }
 
 # Repair setup, then hold
 # Setup is repaired by sizing, Vt and pin swaps only. Buffering, buffer
 # removal and cloning build new nets from the global routes, which no longer
 # match the routed nets (RSZ-0074 in run r11). Ahead of a patch's route,
-# where the patch's nets take placement parasitics, every move is allowed,
-# and hold waits for the extraction of the next round.
+# on placement parasitics, slew, capacitance and setup are repaired with
+# buffering and cloning too, and hold waits for the extraction of the next
+# round.
 if {$repair} {
   if {$repair_mode eq "placement"} {
-    repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+    repair_design -slew_margin 20 -cap_margin 20
+    progress "slew and capacitance repaired"
+    repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffer_removal
     progress "setup repaired"
+    set restored 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $cells_before $name] || [dict exists $free_cells $name]} continue
+      set master [lindex [dict get $cells_before $name] 0]
+      if {[[$inst getMaster] getName] ne $master} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr restored
+      }
+    }
+    unset_path_exceptions -to $untimed
+    unset_path_exceptions -to [all_outputs]
+    progress "$restored cells outside the scope given their masters back"
   } else {
     repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning
     progress "setup repaired"

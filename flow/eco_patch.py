@@ -666,6 +666,9 @@ def compare(database, target, database_values, target_values, ignored_outputs):
 
 
 # Build the patch from the target netlist, reusing database nets by signature
+MAX_REUSED_LOADS = 4
+
+
 class Patch:
     def __init__(self, database, target, database_values, target_values, bits, prefix, minimum_fraction):
         self.database = database
@@ -831,8 +834,12 @@ class Patch:
         elif self.target.cells[source[1]]["model"]["kind"] != "comb":
             result = self.sequential_output(source[1], source[2])
         else:
+            # A net of many loads is built anew, so that repair can size and
+            # buffer its driver without touching the database's cells.
             value = self.target_values[net]
             candidates = self.signatures.get(value) if self.useful(value) else None
+            if len(self.target.loads.get(net, ())) > MAX_REUSED_LOADS:
+                candidates = None
             if candidates:
                 allowed = self.target_support(net)
                 candidates = [candidate for candidate in candidates if self.database_support(candidate) <= allowed]
