@@ -267,7 +267,7 @@ SIGNOFF_STATUS := $(BUILD)/signoff/status
 signoff:
 	@mkdir -p $(SIGNOFF_STATUS)
 	rm -f $(SIGNOFF_STATUS)/*
-	$(MAKE) -j2 signoff-block-checks signoff-eco1-checks
+	-$(MAKE) -j2 -k signoff-block-checks signoff-eco1-checks
 	@status=0; \
 	for step in block block-checks eco1 eco1-checks; do \
 	  if [ "$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null)" = 0 ]; then echo "signoff: $$step passed"; \
