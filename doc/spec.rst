@@ -521,8 +521,10 @@ proof covers, and it fails unless each proof passes and each control fails.
 
 Each task runs the smtbmc engine on z3 beside abc pdr, because the installed Yices can pass a false property
 on wide sums. On z3, ``slot_write`` passed in 444 s and ``rebuild_pass`` in 5 s, and both controls failed.
-``rebuild_start`` passed in 270 s when the engine was Yices, and on z3 it had not finished after 23 minutes
-when release 1.0 was made, so its result on z3 is open.
+``rebuild_start`` passed in 270 s when the engine was Yices. On z3 it stays undecided: in a run of its own
+for release 1.1 the induction of smtbmc had waited on z3 for over three hours and abc pdr had reached frame 15
+after 3 hours 40 minutes, with no result from either. Mutant 102 therefore rests on ``rebuild_pass``, which
+covers a pass that starts on empty queues, and the claim that every pass starts so is not proved on z3.
 
 ======= ======================================================= =====================================================
 Mutant  Change                                                  Proof
