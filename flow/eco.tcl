@@ -488,7 +488,7 @@ if {$unguided} {
 progress "wrote $route_def and the global routes of [dict size $touched] nets"
 
 # Route the touched nets in a session of their own
-# That session holds every other net as special wiring, so their wires stay
+# That session holds every other net as obstructions, so their wires stay
 # exactly as routed.
 set route_start [clock seconds]
 set ::env(ECO_ROUTE_DEF) $route_def

@@ -39,11 +39,51 @@ proc patch_offsets {wire id} {
   return $offsets
 }
 
-# Hold every other net as special wiring
-# The router rips up and reroutes every regular net in its first passes, and
-# fixed or dont_touch wires do not stop it, so only the changed nets may stay
-# regular. Shapes of nets with a non-default rule are widened by the rule's
-# extra spacing, because special wiring carries no rule of its own.
+# Hold every other net as obstructions
+# Only the changed nets stay regular, because the router loads and checks
+# every regular net of the block (26 GB and 16 minutes a pass on r11). Held
+# wiring is not written as special wiring either. The router does not hold
+# new wires to the corner spacing of special shapes, which left six faults on
+# M2 and M3 in run r11, and it does hold them to that of obstructions. Shapes
+# of nets with a non-default rule are widened by the rule's extra spacing,
+# because an obstruction carries no rule of its own.
+proc obstruct {layer x1 y1 x2 y2} {
+  odb::dbObstruction_create $::block $layer $x1 $y1 $x2 $y2
+  incr ::shapes
+}
+
+# Merge boxes of one layer that overlap along a common width
+# The router does not merge obstructions into polygons, so the ends of a via's
+# enclosure or a patch inside a wire would count as corners and line ends.
+proc merge_runs {boxes axis} {
+  set runs {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$axis eq "x"} {
+      dict lappend runs [list $y1 $y2] [list $x1 $x2]
+    } else {
+      dict lappend runs [list $x1 $x2] [list $y1 $y2]
+    }
+  }
+  set merged {}
+  dict for {across spans} $runs {
+    lassign $across a1 a2
+    set spans [lsort -integer -index 0 $spans]
+    lassign [lindex $spans 0] low high
+    foreach span [lrange $spans 1 end] {
+      lassign $span from to
+      if {$from <= $high} {
+        set high [expr {max($high, $to)}]
+        continue
+      }
+      lappend merged [expr {$axis eq "x" ? [list $low $a1 $high $a2] : [list $a1 $low $a2 $high]}]
+      lassign $span low high
+    }
+    lappend merged [expr {$axis eq "x" ? [list $low $a1 $high $a2] : [list $a1 $low $a2 $high]}]
+  }
+  return $merged
+}
+
 set decoder [odb::dbWireDecoder]
 set held 0
 set widened 0
@@ -53,7 +93,7 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     set rule [$net getNonDefaultRule]
-    set swire [odb::dbSWire_create $net ROUTED]
+    set metal {}
     $decoder begin $wire
     set started 0
     while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
@@ -80,15 +120,27 @@ foreach net [$block getNets] {
           set via [$shape getTechVia]
           if {$via eq "NULL"} { set via [$shape getVia] }
           lassign [$shape getViaXY] x y
-          odb::dbSBox_create $swire $via $x $y NONE
+          foreach via_box [$via getBoxes] {
+            set via_layer [$via_box getTechLayer]
+            set via_rect [list [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+              [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+            if {[$via_layer getType] eq "ROUTING"} {
+              dict lappend metal $via_layer $via_rect
+            } else {
+              obstruct $via_layer {*}$via_rect
+            }
+          }
           set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
           set started 1
-          incr shapes
         } $odb::dbWireDecoder_RECT {
           lassign [patch_offsets $wire [$decoder getJunctionId]] x1 y1 x2 y2
           set box [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
         }
-      if {$box eq ""} continue
+      if {$box ne ""} {
+        dict lappend metal $layer $box
+      }
+    }
+    dict for {layer boxes} $metal {
       set extra 0
       if {$rule ne "NULL"} {
         set layer_rule [$rule getLayerRule $layer]
@@ -96,10 +148,10 @@ foreach net [$block getNets] {
           set extra [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
         }
       }
-      lassign $box x1 y1 x2 y2
-      odb::dbSBox_create $swire $layer [expr {$x1 - $extra}] [expr {$y1 - $extra}] \
-        [expr {$x2 + $extra}] [expr {$y2 + $extra}] NONE
-      incr shapes
+      foreach box [merge_runs [merge_runs $boxes x] y] {
+        lassign $box x1 y1 x2 y2
+        obstruct $layer [expr {$x1 - $extra}] [expr {$y1 - $extra}] [expr {$x2 + $extra}] [expr {$y2 + $extra}]
+      }
     }
     odb::dbWire_destroy $wire
     if {$rule ne "NULL"} { incr widened }
@@ -107,7 +159,7 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-progress "$held nets held as special wiring ($shapes shapes, $widened nets widened by their rule)"
+progress "$held nets held as obstructions ($shapes shapes, $widened nets widened by their rule)"
 
 # Read the global routes of the changed nets
 read_guides $::env(ECO_ROUTE_GUIDES)
