@@ -148,6 +148,16 @@ stages that measure them; a dash means that the stage was not reached.
      - 68,797
      - 9,944
      - `r13-release-1.0.rst`
+   * - r14
+     - SIGNOFF PASS of 1.0 rebuilt by a build that repeats; ECO 1 stopped at its route (5 shorts)
+     - +15.5
+     - 0.0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 68,605
+     - 9,922
+     - `r14-repeatable-build-and-eco1.rst`
 
 RTL freeze
 ----------

@@ -81,10 +81,10 @@ names = ["apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "ap
 reason = "no register of the block has a writable bit above bit 3 (CONTROL bit 0, SHIFT bits 3 to 0)"
 
 # Targets of the ECO
-# The bounds come from the change as synthesized (runs/r14-repeatable-build-and-eco1.rst): 350 cells in the
-# patched netlist's cones of the changed endpoints and 33 new flops, with a quarter more for repair buffers;
-# 285 cells in the 1.0 netlist's cones of the changed endpoints; and the 632 and 529 nets of those cones with
-# the 33 clock leaves that take the new flops.
+# The bounds come from the change as synthesized on r14's database (runs/r14-repeatable-build-and-eco1.rst):
+# 350 cells in the patched netlist's cones of the changed endpoints and 33 new flops, with a quarter more for
+# repair buffers; 290 cells in the 1.0 netlist's cones of the changed endpoints; and the 632 and 534 nets of
+# those cones with the 33 clock leaves that take the new flops.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -95,8 +95,8 @@ max = 479
 
 [[goal]]
 figure = "cells_removed"
-max = 285
+max = 290
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1194
+max = 1199
