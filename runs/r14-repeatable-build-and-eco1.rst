@@ -219,3 +219,9 @@ wiring, and the first round's buffers are legalized without the blockage at all.
 ECO 1 is therefore not signed off, ``signoff/saat_slice_eco1.toml`` was not run on r14, and release 1.1 was not
 made. ``signoff/saat_slice_eco1.frozen.toml`` was written from r14's lists (212 removed gates, 33 new flops),
 and the goals' bounds are those of the change as synthesized on r14's database.
+
+Checks of the project's own seen to fail: ``scripts/stage_checksums.sh`` on a missing file;
+``scripts/compare_lef.py`` on a copy of r13's abstract with ``apb_clk`` two tracks along (``make eco1-lef-bad``
+does the same on the ECO's views, which r14 did not reach); the patch check and the equivalence check cut at
+the registers on a patch with one connection dropped (``tests/cases/eco1/drop_connection.tcl``). CI
+(``.ci/run``, empty ``HOME``) passed on a clean clone of ``f4ff5f6``, 6 steps.

@@ -163,7 +163,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off of the sources, bench, coverage and mutants, the flow through placement, the early sign-off of the placed database and the placed-design check |
+| `bash .ci/run` | the test command: sign-off of the sources, bench, coverage and mutants, ECO 1's patched copy and its lock, design and bench checks, the flow through placement, the early sign-off of the placed database and the placed-design check |
 | `make place` | platform set-up, synthesis, floorplan, power grid and placement into `build/saat_slice/` |
 | `make check` | holds the placed database to the floorplan, outline, pin plan and scan targets; `make check-faults` shows it fail on a grown die and a moved ring pin |
 | `make signoff` | builds release 1.0 to GDS with its ECO stage, then ECO 1 on it, and runs `signoff run --record` on `signoff/saat_slice.toml` and `signoff/saat_slice_eco1.toml` with the project's own checks of both levels (about three hours at `THREADS=8`) |
