@@ -135,7 +135,7 @@ Open:
   clear of held M2 wiring, and the first round's buffers are legalized without either blockage. The ECO's own
   checks and `signoff/saat_slice_eco1.toml` have not run on a finished ECO database, and `runs/signoff.csv`
   has no row for `saat_slice_eco1`.
-- None of the mutants that sign-off draws falls in the `STALLS` logic; 11 of 12 faults planted there by hand
+- None of the mutants that sign-off draws falls in the `STALLS` logic; 11 of 12 faults planted in a copy of that logic
   were caught, and one that skips the event flop (a count one cycle late) was not.
 - `optimize_mirroring` after the clock tree does not repeat: on one legalized database it mirrored 26,550
   cells in six sessions and 26,549 in one (one cell's orientation, 0.4 um of HPWL), so a build can differ from
