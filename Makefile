@@ -132,7 +132,7 @@ eco: $(RUN_DIR)/8_eco.odb
 
 $(RUN_DIR)/eco.sha: FORCE
 	@$(STAMP) $@ "$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS)" \
-	  flow/common.tcl flow/multi_corner.tcl flow/eco.tcl flow/eco_route.tcl flow/layer_rc_fitted.tcl $(FUNC_SDC)
+	  flow/common.tcl flow/multi_corner.tcl flow/eco.tcl flow/eco_sites.tcl flow/eco_route.tcl flow/layer_rc_fitted.tcl $(FUNC_SDC)
 
 $(RUN_DIR)/8_eco.odb: $(RUN_DIR)/eco.sha $(RUN_DIR)/8_route.odb
 	@mkdir -p $(LOG_DIR)
@@ -492,7 +492,7 @@ $(ECO1_DIR)/1_synth.v: $(ECO1_DIR)/synth.sha $(PLATFORM_DIR)/platform.tcl
 # Each new scan flop adds one flop and one inversion to its chain, and the
 # chain report keeps the block's wire lengths.
 $(ECO1_DIR)/patch.sha: FORCE
-	@$(STAMP) $@ "" flow/common.tcl flow/eco_patch.py flow/eco1_apply.tcl scripts/netlist_cec.py \
+	@$(STAMP) $@ "" flow/common.tcl flow/eco_patch.py flow/eco1_apply.tcl flow/eco_sites.tcl scripts/netlist_cec.py \
 	  scripts/check_scan.tcl eco/eco1_patterns.txt
 
 $(ECO1_DIR)/eco1_placed.odb: $(ECO1_DIR)/patch.sha $(ECO1_DIR)/1_synth.v $(ECO1_BASE)/9_final.odb
@@ -516,7 +516,7 @@ $(ECO1_DIR)/eco1_placed.odb: $(ECO1_DIR)/patch.sha $(ECO1_DIR)/1_synth.v $(ECO1_
 # Route the patch's nets, then repair the patch's logic
 $(ECO1_DIR)/eco.sha: FORCE
 	@$(STAMP) $@ "$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO1_PLACED_MARGIN_PS)" \
-	  flow/common.tcl flow/multi_corner.tcl flow/eco.tcl flow/eco_route.tcl flow/layer_rc_fitted.tcl $(FUNC_SDC)
+	  flow/common.tcl flow/multi_corner.tcl flow/eco.tcl flow/eco_sites.tcl flow/eco_route.tcl flow/layer_rc_fitted.tcl $(FUNC_SDC)
 
 # The first round repairs setup with a margin of ECO1_PLACED_MARGIN_PS,
 # because the STALLS carry chain lost 90 ps from placement parasitics to the

@@ -244,3 +244,25 @@ proc check_taps {stage {limit_um 30}} {
     fail "$far cells beyond $limit_um um of a tap"
   }
 }
+
+# Clear the pin access points
+# pin_access stores them in a thread-dependent order, so two runs would write
+# different databases, and the detailed router computes them again.
+proc clear_pin_access {} {
+  set patterns 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set patterns [expr {max($patterns, [$inst getPinAccessIdx] + 1)}]
+    $inst setPinAccessIdx -1
+  }
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          for {set index 0} {$index < $patterns} {incr index} {
+            $mpin clearPinAccess $index
+          }
+        }
+      }
+    }
+  }
+}

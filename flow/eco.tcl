@@ -1,6 +1,7 @@
 # ECO round on the routed database
 
 source [file join [file dirname [info script]] multi_corner.tcl]
+source [file join [file dirname [info script]] eco_sites.tcl]
 
 # Input, output and report names
 # The block's round reads the routed database. A functional ECO names its
@@ -344,15 +345,12 @@ foreach object $held {
 # Find new and resized cells
 set fresh {}
 set resized {}
-set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name]} {
     lappend fresh $inst
   } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
     lappend resized $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend unchanged $inst
   }
 }
 set removed 0
@@ -362,18 +360,26 @@ dict for {name record} $cells_before {
 progress "[llength $fresh] cells added, [llength $resized] resized, $removed removed"
 
 # Legalize only the new and resized cells
-# Where they do not fit between locked cells, every cell is legalized and the
-# nets of the cells that moved are rerouted as well.
-foreach inst $unchanged {
-  $inst setPlacementStatus LOCKED
+# Where they do not fit between locked cells, the block's own round
+# legalizes every cell and reroutes the nets of the cells that moved. A
+# functional ECO moves no existing cell.
+set movable [concat $fresh $resized]
+set free_nets {}
+foreach inst $movable {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} { dict set free_nets [$net getName] 1 }
+  }
 }
-set crowded [catch {detailed_placement} message]
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
-}
-if {$crowded} {
-  progress "legalization between locked cells failed ($message), legalizing every cell"
+progress "[eco_held_wiring $block $free_nets] shapes of held wiring read"
+if {[catch {eco_legalize $block $movable} placed_again]} {
+  if {[llength $patch_nets]} {
+    fail "eco: $placed_again"
+  }
+  progress "legalization between locked cells failed ($placed_again), legalizing every cell"
   detailed_placement
+} else {
+  progress "$placed_again cells placed again for V1 landings"
 }
 check_placement -verbose
 set unplaced 0

@@ -1,6 +1,7 @@
 # Functional ECO 1 on the routed database
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco_sites.tcl]
 set start [clock seconds]
 proc progress {message} {
   puts [format "eco1: %s (%d s)" $message [expr {[clock seconds] - $::start}]]
@@ -481,53 +482,6 @@ foreach inst $new_insts {
   }
 }
 
-# Block the sites under existing M1 wiring
-# Pin access wires and V1 landings of held nets run on M1 over empty
-# sites, where a new cell's pins would short them, so each such shape is a
-# placement blockage while the new cells are legalized.
-proc m1_shapes {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set boxes {}
-  set layer ""
-  set started 0
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    switch -- $opcode \
-      $odb::dbWireDecoder_PATH {
-        set layer [[$decoder getLayer] getName]
-        set started 0
-      } $odb::dbWireDecoder_JUNCTION - $odb::dbWireDecoder_SHORT {
-        set layer [[$decoder getLayer] getName]
-        set started 1
-      } $odb::dbWireDecoder_POINT - $odb::dbWireDecoder_POINT_EXT {
-        if {$started && $layer eq "M1"} {
-          set rect [[$wire getShape [$decoder getJunctionId]] getBox]
-          lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-        }
-        set started 1
-      } $odb::dbWireDecoder_VIA - $odb::dbWireDecoder_TECH_VIA {
-        set shape [$wire getShape [$decoder getJunctionId]]
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} { set via [$shape getVia] }
-        set bottom [[$via getBottomLayer] getName]
-        if {$bottom eq "M1"} {
-          lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        }
-        set layer [expr {$bottom eq $layer ? [[$via getTopLayer] getName] : $bottom}]
-        set started 1
-      }
-  }
-  return $boxes
-}
-set blockages {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  foreach box [m1_shapes [$net getWire]] {
-    lappend blockages [odb::dbBlockage_create $block {*}$box]
-  }
-}
-progress "[llength $blockages] M1 shapes of held nets blocked for placement"
-
 # Place the new cells between the locked existing cells
 set core [$block getCoreArea]
 foreach inst $new_insts {
@@ -543,41 +497,19 @@ set existing {}
 foreach inst [$block getInsts] {
   if {[dict exists $::estimate $inst]} continue
   lappend existing [list $inst [$inst getPlacementStatus]]
-  $inst setPlacementStatus LOCKED
 }
-set failed [catch {detailed_placement} message]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set by_row {}
-foreach blockage $blockages {
-  set box [$blockage getBBox]
-  for {set row [expr {[$box yMin] / $row_height}]} {$row <= ([$box yMax] - 1) / $row_height} {incr row} {
-    dict lappend by_row $row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  odb::dbBlockage_destroy $blockage
-}
-set over 0
+set free_nets {}
 foreach inst $new_insts {
-  set cell [$inst getBBox]
-  set row [expr {[$cell yMin] / $row_height}]
-  if {![dict exists $by_row $row]} continue
-  foreach box [dict get $by_row $row] {
-    lassign $box x1 y1 x2 y2
-    if {[$cell xMin] < $x2 && $x1 < [$cell xMax] && [$cell yMin] < $y2 && $y1 < [$cell yMax]} {
-      incr over
-      puts "eco1: [$inst getName] stands on M1 wiring at $box"
-    }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} { dict set free_nets [$net getName] 1 }
   }
 }
-if {$over} {
-  fail "eco1: $over new cells stand on M1 wiring of held nets"
+progress "[eco_held_wiring $block $free_nets] shapes of held wiring read"
+if {[catch {eco_legalize $block $new_insts} placed_again]} {
+  fail "eco1: $placed_again"
 }
-foreach pair $existing {
-  lassign $pair inst status
-  $inst setPlacementStatus $status
-}
-if {$failed} {
-  fail "eco1: detailed placement: $message"
-}
+progress "$placed_again new cells placed again for V1 landings"
 set moved 0
 foreach pair $existing {
   set inst [lindex $pair 0]

@@ -72,24 +72,6 @@ check_constrained grt
 report_stage grt [list macro_lead_ff_ps [report_macro_lead grt]]
 
 # Clear the pin access points
-# pin_access stores them in a thread-dependent order, so two runs would write
-# different databases, and the detailed router computes them again.
-set block [ord::get_db_block]
-set patterns 0
-foreach inst [$block getInsts] {
-  set patterns [expr {max($patterns, [$inst getPinAccessIdx] + 1)}]
-  $inst setPinAccessIdx -1
-}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        for {set index 0} {$index < $patterns} {incr index} {
-          $mpin clearPinAccess $index
-        }
-      }
-    }
-  }
-}
+clear_pin_access
 
 write_db $::run_dir/7_global_route.odb
