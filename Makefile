@@ -260,14 +260,15 @@ OWN_MAKE := $(MAKE)
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := $(BUILD)/signoff/saat_slice
 # The block's sign-off and own checks run beside the ECO's build, and the
-# ECO's sign-off starts once the block's has recorded its figures. Each step
-# leaves its exit status in SIGNOFF_STATUS.
+# ECO's sign-off starts once the block's has recorded its figures. The ECO's
+# own checks start with its final views. Each step leaves its exit status in
+# SIGNOFF_STATUS.
 SIGNOFF_STATUS := $(BUILD)/signoff/status
 .PHONY: signoff-block signoff-block-checks signoff-eco1 signoff-eco1-checks
 signoff:
 	@mkdir -p $(SIGNOFF_STATUS)
 	rm -f $(SIGNOFF_STATUS)/*
-	-$(MAKE) -j2 -k signoff-block-checks signoff-eco1-checks
+	-$(MAKE) -j3 -k signoff-block-checks signoff-eco1 signoff-eco1-checks
 	@status=0; \
 	for step in block block-checks eco1 eco1-checks; do \
 	  if [ "$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null)" = 0 ]; then echo "signoff: $$step passed"; \
@@ -289,7 +290,7 @@ signoff-eco1: eco1-final eco1-frozen signoff-block
 	  | tee $(ECO1_DIR)/logs/signoff.log; \
 	echo $$? > $(SIGNOFF_STATUS)/eco1
 
-signoff-eco1-checks: signoff-eco1
+signoff-eco1-checks: eco1-final
 	status=0; for check in $(ECO1_CHECKS); do $(OWN_MAKE) $$check || status=1; done; \
 	echo $$status > $(SIGNOFF_STATUS)/eco1-checks
 
