@@ -127,6 +127,61 @@ proc eco_learn_access {block} {
   }
 }
 
+# List the M2 shapes of a master, pins and obstructions alike
+# Flops and clock gates carry M2 inside, on the same tracks as routing.
+proc eco_master_m2 {master} {
+  if {[info exists ::eco_master_m2($master)]} {
+    return $::eco_master_m2($master)
+  }
+  set boxes {}
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] eq "M2"} {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set ::eco_master_m2($master) $boxes
+  return $boxes
+}
+
+# Tell whether a cell's own M2 touches held M2
+# A held wire crossing the cell on one of those tracks would short to it.
+proc eco_m2_crossed {inst} {
+  set box [$inst getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set orient [$inst getOrient]
+  foreach shape [eco_master_m2 [$inst getMaster]] {
+    lassign $shape x1 y1 x2 y2
+    if {$orient in {MY R180}} {
+      lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+    }
+    if {$orient in {MX R180}} {
+      lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+    }
+    set x1 [expr {[$box xMin] + $x1}]
+    set x2 [expr {[$box xMin] + $x2}]
+    foreach track [eco_tracks_near [expr {[$box yMin] + $y1}] [expr {[$box yMin] + $y2}]] {
+      if {![dict exists $::eco_m2 $track]} continue
+      foreach held [dict get $::eco_m2 $track] {
+        lassign $held held_x1 held_x2
+        if {$held_x1 < $x2 + 31 && $held_x2 > $x1 - 31} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # List the pins of a cell whose V1 landing lies under held M2
 # The router reaches a pin at the access point that pin_access prefers, and
 # shorts the pin to a held wire that covers it. With learned set, the points
@@ -140,6 +195,9 @@ proc eco_crowded_pins {inst learned} {
   set orient [$inst getOrient]
   if {$orient ni {R0 MX MY R180}} {
     fail "eco sites: [$inst getName] has orientation $orient"
+  }
+  if {[eco_m2_crossed $inst]} {
+    lappend crowded "M2 inside"
   }
   set class [eco_access_class $inst]
   foreach iterm [$inst getITerms] {
@@ -179,8 +237,8 @@ proc eco_crowded_pins {inst learned} {
 
 # Legalize ECO cells on free sites
 # Held M1 wiring becomes placement blockages, because a new pin would short
-# it. A cell with a pin whose access point lies under held M2 is blocked
-# where it stands and placed again, judged by the access points learned from
+# it. A cell whose own M2 meets held M2, or with a pin whose access point
+# lies under held M2, is blocked where it stands and placed again, judged by the access points learned from
 # the last pin_access, which runs again once every cell is clear. Every
 # other cell stays locked. Returns the number of cells placed again.
 proc eco_legalize {block movable {rounds 40} {access_runs 6}} {
