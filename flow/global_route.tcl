@@ -11,6 +11,40 @@ apply_dont_use
 release_scan_enable
 time_reset_hold
 
+# Size up the scan input buffers that cross the core
+# The scan_in pins sit together on the south edge, and the buffers behind them
+# drive chain heads up to 140 um away. Global-route parasitics read that
+# wire's slew over 10% low (317 ps against the 320 ps limit at sign-off in
+# run r14, on a BUFx2), so a buffer on that path whose net spans more than
+# 50 um gets the BUFx6f of its Vt. This is done ahead of any parasitics,
+# which a swap inside the incremental route leaves inconsistent (EST-0104).
+set block [ord::get_db_block]
+set resized 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in\[*\]} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^BUFx[0-9a-z]+_(ASAP7_75t_[A-Z]+)$} $master -> suffix]} break
+    set net [[$inst findITerm Y] getNet]
+    set box [$net getTermBBox]
+    set span [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / double([$block getDbUnitsPerMicron])}]
+    if {$span > 50 && $master ne "BUFx6f_$suffix"} {
+      $inst swapMaster [[ord::get_db] findMaster BUFx6f_$suffix]
+      puts "global route: [$inst getName] $master -> BUFx6f_$suffix for [format %.1f $span] um of net [$net getName]"
+      incr resized
+    }
+  }
+}
+if {$resized} {
+  detailed_placement
+  check_placement -verbose
+}
+puts "global route: $resized scan input buffers sized up"
+
 # Reserve routing capacity by layer
 # M2 carries most pin-access stubs and vias down to the M1 pins, so half of it
 # is held back. M3 takes the short vertical hops out of the rows. M4 to M7 carry
@@ -40,34 +74,6 @@ report_stage grt_initial [list macro_lead_ff_ps [report_macro_lead grt_initial]]
 # extracted (run r09).
 global_route -start_incremental
 
-# Size up the scan input buffers that cross the core
-# The scan_in pins sit together on the south edge, and the buffers behind them
-# drive chain heads up to 140 um away. Global-route parasitics read that
-# wire's slew over 10% low (317 ps against the 320 ps limit at sign-off in
-# run r14, on a BUFx2), so a buffer on that path whose net spans more than
-# 50 um gets the BUFx6f of its Vt.
-set block [ord::get_db_block]
-set resized 0
-foreach bterm [$block getBTerms] {
-  if {![string match {scan_in\[*\]} [$bterm getName]]} continue
-  set net [$bterm getNet]
-  while {$net ne "NULL"} {
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] != 1} break
-    set inst [[lindex $loads 0] getInst]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^BUFx[0-9a-z]+_(ASAP7_75t_[A-Z]+)$} $master -> suffix]} break
-    set net [[$inst findITerm Y] getNet]
-    set box [$net getTermBBox]
-    set span [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / double([$block getDbUnitsPerMicron])}]
-    if {$span > 50 && $master ne "BUFx6f_$suffix"} {
-      $inst swapMaster [[ord::get_db] findMaster BUFx6f_$suffix]
-      puts "global route: [$inst getName] $master -> BUFx6f_$suffix for [format %.1f $span] um of net [$net getName]"
-      incr resized
-    }
-  }
-}
-puts "global route: $resized scan input buffers sized up"
 
 release_test_mode
 repair_design -slew_margin 10 -cap_margin 10
