@@ -254,16 +254,11 @@ proc snapshot {} {
 }
 
 # Open the round
-# The incremental global route covers only nets changed in its own session,
-# so a patch applied earlier is routed globally as a whole once repaired.
 remove_fillers
 foreach name $patch_nets {
   if {[$block findNet $name] eq "NULL"} {
     fail "eco: patch net $name is not in $input"
   }
-}
-if {![llength $patch_nets]} {
-  global_route -start_incremental
 }
 lassign [snapshot] cells_before nets_before
 progress "fillers removed, round opened"
@@ -431,17 +426,14 @@ dict for {name flag} $touched {
 progress "$destroyed wires destroyed"
 
 # Close the round
-# A patch's round routes every net globally, with the global-route stage's
-# layer reserves.
-if {[llength $patch_nets]} {
-  set_global_routing_layer_adjustment M2 0.45
-  set_global_routing_layer_adjustment M3 0.30
-  set_global_routing_layer_adjustment M4-M7 0.15
-  set command [list global_route -congestion_iterations 100]
-} else {
-  set command [list global_route -end_incremental]
-}
-if {[catch {{*}$command -congestion_report_file $::report_dir/${tag}_congestion.rpt} message]} {
+# Every net is routed globally again, with the global-route stage's layer
+# reserves, and only the touched nets take the new routes. The incremental
+# global route is not used, because it removed every net's wiring once
+# pin_access had run inside it (run r15).
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.15
+if {[catch {global_route -congestion_iterations 100 -congestion_report_file $::report_dir/${tag}_congestion.rpt} message]} {
   fail "eco: global route: $message"
 }
 progress "global route done"
