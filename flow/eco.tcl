@@ -311,6 +311,8 @@ if {$repair} {
   if {$repair_mode eq "placement"} {
     repair_design -slew_margin 20 -cap_margin 20
     progress "slew and capacitance repaired"
+    set design_cells [dict create]
+    foreach inst [$block getInsts] { dict set design_cells [$inst getName] 1 }
     repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffer_removal
     progress "setup repaired"
     set restored 0
@@ -326,6 +328,34 @@ if {$repair} {
     unset_path_exceptions -to $untimed
     unset_path_exceptions -to [all_outputs]
     progress "$restored cells outside the scope given their masters back"
+
+    # Remove the setup buffers that drive only held cells
+    # Setup repair times only the patch's endpoints here, so a buffer that it
+    # puts ahead of held loads slows paths that it does not see (rebuffer13854
+    # ahead of the ring reset synchroniser in run r15, -11.8 ps at SS).
+    set shielding {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $design_cells $name] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set held_only 1
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [[$iterm getInst] getName]
+        if {![dict exists $cells_before $load] || [dict exists $free_cells $load]} {
+          set held_only 0
+          break
+        }
+      }
+      if {$held_only && [llength [[$output getNet] getBTerms]] == 0} {
+        lappend shielding $name
+      }
+    }
+    if {[llength $shielding]} {
+      remove_buffers {*}$shielding
+    }
+    progress "[llength $shielding] buffers ahead of held cells only removed: [join $shielding {, }]"
   } else {
     repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning
     progress "setup repaired"
