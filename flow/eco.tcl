@@ -337,10 +337,10 @@ if {$repair} {
     foreach inst [$block getInsts] {
       set name [$inst getName]
       if {[dict exists $design_cells $name] || ![string match BUF* [[$inst getMaster] getName]]} continue
-      set output [$inst findITerm Y]
-      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set driver_pin [$inst findITerm Y]
+      if {$driver_pin eq "NULL" || [$driver_pin getNet] eq "NULL"} continue
       set held_only 1
-      foreach iterm [[$output getNet] getITerms] {
+      foreach iterm [[$driver_pin getNet] getITerms] {
         if {![$iterm isInputSignal]} continue
         set load [[$iterm getInst] getName]
         if {![dict exists $cells_before $load] || [dict exists $free_cells $load]} {
@@ -348,7 +348,7 @@ if {$repair} {
           break
         }
       }
-      if {$held_only && [llength [[$output getNet] getBTerms]] == 0} {
+      if {$held_only && [llength [[$driver_pin getNet] getBTerms]] == 0} {
         lappend shielding $name
       }
     }
