@@ -158,6 +158,16 @@ stages that measure them; a dash means that the stage was not reached.
      - 68,605
      - 9,922
      - `r14-repeatable-build-and-eco1.rst`
+   * - r15
+     - SIGNOFF PASS of 1.0; ECO 1 SIGNOFF FAIL on one M2 corner spacing; build started three times in one folder, ECO 1 finished by hand
+     - +12.1
+     - 0.0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 68,609
+     - 9,923
+     - `r15-release-1.1.rst`
 
 RTL freeze
 ----------
