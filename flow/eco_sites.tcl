@@ -70,7 +70,7 @@ proc eco_held_wiring {block free_nets} {
         continue
       }
       foreach track [eco_tracks_near $y1 $y2] {
-        dict lappend ::eco_m2 $track [list $x1 $x2 $name]
+        dict lappend ::eco_m2 $track [list $x1 $x2 $name $y1 $y2]
       }
     }
   }
@@ -127,7 +127,7 @@ proc eco_learn_access {block} {
   }
 }
 
-# List the M2 shapes of a master, pins and obstructions alike
+# List the M2 shapes of a master, pins and obstructions alike, each with its kind
 # Flops and clock gates carry M2 inside, on the same tracks as routing.
 proc eco_master_m2 {master} {
   if {[info exists ::eco_master_m2($master)]} {
@@ -136,14 +136,14 @@ proc eco_master_m2 {master} {
   set boxes {}
   foreach box [$master getObstructions] {
     if {[[$box getTechLayer] getName] eq "M2"} {
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] obstruction]
     }
   }
   foreach mterm [$master getMTerms] {
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
         if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
-          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] pin]
         }
       }
     }
@@ -152,15 +152,25 @@ proc eco_master_m2 {master} {
   return $boxes
 }
 
-# Tell whether a cell's own M2 touches held M2
+# Tell whether a cell's own M2 comes too close to held M2
 # A held wire crossing the cell on one of those tracks would short to it.
+# Pin and obstruction shapes are fixed, as the held wiring is in the ECO
+# route, and the router checks no pair of fixed shapes: so the site must keep
+# them apart. On the shape's own tracks a held shape needs the 31 nm
+# end-to-end spacing. A pin shape also needs the 20 nm convex-corner spacing
+# of M2 from a held shape on a neighbouring track (18 nm apart), which it
+# lacks when their spans lie 0 to 19 nm apart along the track: run r15's ECO 1
+# left one such fault, a held via landing ending 9 nm short of a new flop's
+# D pin. Sign-off does not hold a cell's obstructions to that rule: the
+# routed release 1.0 of run r15 has three flops whose M2 obstruction ends
+# 13 to 16 nm from a wire on the next track, and passes.
 proc eco_m2_crossed {inst} {
   set box [$inst getBBox]
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
   set orient [$inst getOrient]
   foreach shape [eco_master_m2 [$inst getMaster]] {
-    lassign $shape x1 y1 x2 y2
+    lassign $shape x1 y1 x2 y2 kind
     if {$orient in {MY R180}} {
       lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
     }
@@ -169,12 +179,22 @@ proc eco_m2_crossed {inst} {
     }
     set x1 [expr {[$box xMin] + $x1}]
     set x2 [expr {[$box xMin] + $x2}]
-    foreach track [eco_tracks_near [expr {[$box yMin] + $y1}] [expr {[$box yMin] + $y2}]] {
+    set y1 [expr {[$box yMin] + $y1}]
+    set y2 [expr {[$box yMin] + $y2}]
+    foreach track [eco_tracks_near [expr {$y1 - 20}] [expr {$y2 + 20}]] {
       if {![dict exists $::eco_m2 $track]} continue
       foreach held [dict get $::eco_m2 $track] {
-        lassign $held held_x1 held_x2
-        if {$held_x1 < $x2 + 31 && $held_x2 > $x1 - 31} {
-          return 1
+        lassign $held held_x1 held_x2 held_net held_y1 held_y2
+        set gap_y [expr {max($held_y1 - $y2, $y1 - $held_y2)}]
+        if {$gap_y < 18} {
+          if {$held_x1 < $x2 + 31 && $held_x2 > $x1 - 31} {
+            return 1
+          }
+        } elseif {$gap_y < 20 && $kind eq "pin"} {
+          set gap_x [expr {max($held_x1 - $x2, $x1 - $held_x2)}]
+          if {$gap_x >= 0 && $gap_x < 20} {
+            return 1
+          }
         }
       }
     }
