@@ -34,6 +34,8 @@ proc read_names {variable} {
   return $names
 }
 set patch_nets [read_names ECO_NETS]
+set patch_net_set [dict create]
+foreach name $patch_nets { dict set patch_net_set $name 1 }
 set scope_cells [read_names ECO_SCOPE_CELLS]
 set setup_margin $::env(ECO_SETUP_MARGIN_PS)
 set hold_margin $::env(ECO_HOLD_MARGIN_PS)
@@ -285,8 +287,6 @@ if {[llength $scope_cells]} {
     }
     progress "[llength $held] cells held outside the scope"
   } elseif {$repair_mode eq "placement"} {
-    set patch_net_set [dict create]
-    foreach name $patch_nets { dict set patch_net_set $name 1 }
     foreach pin [all_registers -data_pins] {
       set net [get_nets -quiet -of_objects $pin]
       if {$net eq "" || ![dict exists $patch_net_set [get_full_name $net]]} {
@@ -309,8 +309,23 @@ if {[llength $scope_cells]} {
 # round.
 if {$repair} {
   if {$repair_mode eq "placement"} {
+    # Slew and capacitance are repaired on the patch's nets only
+    # Placement parasitics overstate some routed held nets: in run r15
+    # repair_design buffered 37 nets, most of them held, and a held path
+    # (gen_bank[0].q_tag[7] to gen_bank[6].acc_old[5]) lost 48 ps at SS
+    # behind two of those buffers. Held nets are marked don't-touch for the
+    # command and released after it.
+    set touch_held {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $patch_net_set [$net getName]]} continue
+      $net setDoNotTouch 1
+      lappend touch_held $net
+    }
     repair_design -slew_margin 20 -cap_margin 20
-    progress "slew and capacitance repaired"
+    foreach net $touch_held {
+      $net setDoNotTouch 0
+    }
+    progress "slew and capacitance repaired on the patch's nets, [llength $touch_held] nets held"
     set design_cells [dict create]
     foreach inst [$block getInsts] { dict set design_cells [$inst getName] 1 }
     repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffer_removal
