@@ -9,44 +9,36 @@ with the project's own Yosys and OpenROAD flow.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of run r15 (M2 to M7 of the final GDS of release 1.0): the eight 256x128 accumulator macros
+The picture is the routed layout of release 1.0 (M2 to M7 of its final GDS, drawn from run r15; run r16 built the same GDS): the eight 256x128 accumulator macros
 in four mirrored pairs in the middle band, crossed by the ring on M6 (red), and the two 64x256 candidate
 macros in the south band.
 
 ## Status
 
-Run r15 rebuilt release 1.0 and made ECO 1 (the `STALLS` register) on its final database, in
-`build/` linked to an empty folder, from a clean checkout of commit `180d793`. It is not one clean
-`make signoff`: the command stopped at the block's ECO stage and was started again in the same folder after
-the fix (`c4dda5a`), and again after a fix of ECO 1's first round (`7eec67c`); the ECO 1 stages were then run
-once more with `make eco1` and `make eco1-final` after a last fix of that round (`66e35ab`), and ECO 1's
-sign-off (`signoff run --record`) and own checks were run by hand. Every stage before the block's ECO stage
-ran once, and two builds gave identical databases through global route. Figures below name their run;
-`runs/r15-release-1.1.rst` holds the record.
-
-Run r15 gave **SIGNOFF PASS** on `saat_slice` (28 checks passed) and **SIGNOFF FAIL** on `saat_slice_eco1` (28 passed, `routing` failed with one corner-spacing fault on M2 that the
-ECO route did not mark, listed in `signoff/pending`), and the
-project's own checks of both levels passed except the layer RC correlation, which stays listed (`layer_rc` in
-`signoff/pending`). ECO 1 moved no existing cell and left every unchanged net's wiring as it was.
-**Release 1.1 is not made:** its build was not one clean `make signoff`, as above, and
-`signoff run signoff/saat_slice_eco1.toml --release` was not run.
+Run r16 rebuilt release 1.0 and made ECO 1 (the `STALLS` register) on its final database in one
+`make signoff THREADS=8` from a clean checkout of commit `b140626`, with `build/` linked to an empty folder. It gave
+**SIGNOFF PASS** on `saat_slice` (28 checks). On `saat_slice_eco1` every check and rule passed but `routing`, which
+failed only on its pending row for run r15's corner-spacing fault, a row under which nothing failed any more;
+commit `fbb0acc` removes that row and records the run's figures in `runs/signoff.csv`. `signoff run signoff/saat_slice_eco1.toml --release` on that build, from a clean checkout of `fbb0acc`, gave **SIGNOFF PASS** (30 checks, the record check among them): **release 1.1 is made** from run r16. A second clean `make signoff THREADS=8`, of `fbb0acc` in another folder, was running when this was written; its result is not in this commit. The project's
+own checks of both levels pass but the layer RC correlation, which stays listed (`layer_rc` in `signoff/pending`).
+Figures below name their run; `runs/r16-release-1.1.rst` holds the record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 0.937 ns at SS, 5% OCV, 28 ps setup uncertainty | setup slack +12.1 ps at SS (`func`, `ring_rst_n` to its synchroniser), +5.19 ns in `shift` | r15 sign-off of 1.0 |
-| Ring and APB clocks | 0.833 ns and 10 ns | met, within the setup slack above | r15 sign-off of 1.0 |
-| Hold | 8 ps uncertainty, every corner and mode | +5.5 ps at FF, +27.4 ps at SS | r15 sign-off of 1.0 |
+| Core clock | 0.937 ns at SS, 5% OCV, 28 ps setup uncertainty | setup slack +12.1 ps at SS (`func`, `ring_rst_n` to its synchroniser), +5.19 ns in `shift` | r16 sign-off of 1.0 (as r15) |
+| Ring and APB clocks | 0.833 ns and 10 ns | met, within the setup slack above | r16 sign-off of 1.0 (as r15) |
+| Hold | 8 ps uncertainty, every corner and mode | +5.5 ps at FF, +27.4 ps at SS | r16 sign-off of 1.0 (as r15) |
 | Instances | about 50,000 (statement of work); at most 100,000 synthesized cells (limits) | 58,842 synthesized; 68,609 placed cells with buffers and taps, fill left out | r15 |
 | Outline | 52% at the RTL freeze, 3:2, die 47,300 to 47,800 um2 | core 262.28 x 174.96 um, die 266.60 x 179.28 um (47,796 um2), 52.2% after placement | r15 |
 | SLVT share | at most 32% of cells | 0% (LVT and RVT only) | r15 |
-| Throughput | `postings_per_kcycle` at least 4,000 | 4,000 (random IDs 3,326; back-to-back queries 3,906) | r15 sign-off `bench` |
-| Bench | every run passes; coverage 90% of lines and branches | 12 runs pass on the RTL, the synthesized and the final netlists; 99.5% of lines, 98.2% of branches | r15 sign-off of 1.0 |
-| Mutants | 85% of all, 70% in control logic | 30 of 30, 18 of 20 in control logic; 109 proved equivalent, 102 not proved (Open) | r15 sign-off, `tests/proofs/run.sh` |
-| Electrical | Liberty and SDC limits, a buffer at every switching port | pass; worst slew 273 ps against 320 ps at SS (`place10178/A`) | r15 sign-off of 1.0 |
-| Static IR drop | at most 2.5% per rail | 1.52% on VDD (10.7 mV), 1.55% on VSS (10.8 mV) | r15 sign-off of 1.0 |
-| DRC, LVS, routing | no class of error beyond a stock block's, no router marker | 0 judged markers, LVS and routing clean | r15 sign-off of 1.0 |
-| Power | reported | 94.8 mW on the bench workload at TT | r15 sign-off of 1.0 |
-| Clocks | reported | `clk` port registers: skew 19.4 ps at SS | r15 sign-off of 1.0 |
+| Throughput | `postings_per_kcycle` at least 4,000 | 4,000 (random IDs 3,326; back-to-back queries 3,906) | r16 sign-off `bench` (as r15) |
+| Bench | every run passes; coverage 90% of lines and branches | 12 runs pass on the RTL, the synthesized and the final netlists; 99.5% of lines, 98.2% of branches | r16 sign-off of 1.0 (as r15) |
+| Mutants | 85% of all, 70% in control logic | 30 of 30, 18 of 20 in control logic; 109 proved equivalent, 102 not proved (Open) | r16 sign-off (as r15), `tests/proofs/run.sh` |
+| Electrical | Liberty and SDC limits, a buffer at every switching port | pass; worst slew 273 ps against 320 ps at SS (`place10178/A`) | r16 sign-off of 1.0 (as r15) |
+| Static IR drop | at most 2.5% per rail | 1.52% on VDD (10.7 mV), 1.55% on VSS (10.8 mV) | r16 sign-off of 1.0 (as r15) |
+| DRC, LVS, routing | no class of error beyond a stock block's, no router marker | 0 judged markers, LVS and routing clean | r16 sign-off of 1.0 (as r15) |
+| Power | reported | 94.8 mW on the bench workload at TT | r16 sign-off of 1.0 (as r15) |
+| Clocks | reported | `clk` port registers: skew 19.4 ps at SS | r16 sign-off of 1.0 (as r15) |
 | Scan | 12 core chains within 5%, ring and APB chains | 12 chains of 915 to 917 flops, ring and APB chains; shift simulation passes on `9_final.odb` | r15 |
 | Four-state simulation | no control output unknown after reset | passes on the RTL and on `9_final.v` | r15 |
 | Signed-off WNS against the post-tree estimate | at most 40 ps worse (`doc/margins.rst`) | +0.3 ps after the tree, +12.1 ps signed off | r15 |
@@ -54,10 +46,10 @@ project's own checks of both levels passed except the layer RC correlation, whic
 | Hand-off views | built and held to each other and to the layout | 10 items pass, pin plan among them | r15 `make views` |
 | Layer RC, each layer | R and C within 5% of extraction | M2 to M6 within 1.5%; M2's and M3's route overhead -9.2% and -5.9%; M7 C -15.5% on 661 um (fails) | r15, fit from r11 |
 | Layer RC, wire delay | per net median 5%, 95th percentile 15% | median 21.3%, 95th percentile 47.1%; 3,344 nets not compared (fails) | r15, fit from r11 |
-| Repeatable build | two clean builds give identical databases | identical from synthesis through global route in two builds in folders of different path length; the detailed route and later stages were not compared (the second route was stopped by memory) | r15, `runs/r15-checksums.txt` |
-| ECO 1 setup and hold | as the block | setup +7.5 ps at SS (a held path, `gen_bank[0]` to `gen_bank[6]`), hold +5.4 ps at FF and +27.3 ps at SS; worst slew 273 ps | r15 sign-off of ECO 1 |
-| ECO 1 cells and nets | cells moved 0; at most 479 added, 290 removed, 1,199 nets rerouted | 0 moved, 471 added, 212 removed, 1,007 nets rerouted | r15 sign-off of ECO 1 |
-| ECO 1 route | 0 router markers, every unchanged net's wiring unchanged | 795 nets routed with 0 markers; wire check passes; sign-off `routing` finds one M2 corner-spacing fault (fails) | r15 |
+| Repeatable build | two clean builds give identical databases | identical files at every stage of 1.0, detailed route included, in r15's and r16's builds (folders of different path length); ECO 1 not yet compared between two builds of one flow | r15, r16, `runs/r16-checksums.txt` | |
+| ECO 1 setup and hold | as the block | setup +12.1 ps at SS (the block's own worst path, `ring_rst_n` to its synchroniser), hold +5.4 ps at FF and +26.3 ps at SS; worst slew 273 ps | r16 sign-off of ECO 1 |
+| ECO 1 cells and nets | cells moved 0; at most 479 added, 290 removed, 1,199 nets rerouted | 0 moved, 442 added, 212 removed, 962 nets rerouted | r16 sign-off of ECO 1 |
+| ECO 1 route | 0 router markers, every unchanged net's wiring unchanged | 750 nets routed with 0 markers; wire check passes; sign-off `routing` passes every rule | r16 |
 
 The design is flat, so timing across a hierarchy of levels does not apply to it. The SDC sets no slew limit on
 clock paths beyond sign-off's own, so the project measures no clock slew of its own.
@@ -98,14 +90,13 @@ stages (`make eco1`, `make eco1-final`):
 tree of 1.0's final database with the removed gates and new clock sinks excepted. Its goals bound the cells
 moved (0), added, removed and the nets rerouted from the change's synthesized size.
 
-Run r15 made ECO 1 on its rebuilt release 1.0: 77 changed register inputs and 33 new flops, 326 new cells and
+Run r16 made ECO 1 on its rebuilt release 1.0: 77 changed register inputs and 33 new flops, 326 new cells and
 33 scan flops, 212 dead gates removed, no existing cell moved, the 12 core chains within 918 to 919 flops, and
-the patched netlist proved equal to the new synthesis cut at the registers. The first round added 112 cells on
-placement parasitics, and its route of 795 nets ended with 0 router markers; the second round found nothing
-under its margins. Sign-off passed 28 checks, LVS, `frozen`, DRC, equivalence,
-timing, bench, gate simulation, coverage, mutants and goals among them, and failed `routing` on one M2 corner
-spacing between the new net `eco1_net_129` and the held net `net7832` at (60.867, 19.341) um; the project's own
-checks of ECO 1 passed but the listed layer RC correlation (`runs/r15-release-1.1.rst`).
+the patched netlist proved equal to the new synthesis cut at the registers. The first round repaired slew and
+capacitance on the patch's nets only (21 nets, 73 buffers), added 83 cells, and its route of 750 nets ended with
+0 router markers; the second round found nothing under its margins. Sign-off passed every check but the stale
+pending row above; the project's own checks of ECO 1 passed but the listed layer RC correlation
+(`runs/r16-release-1.1.rst`).
 
 ## Closed and open
 
@@ -123,12 +114,20 @@ Closed:
   had left six corner-spacing faults, and trial reroutes of 187 and 300 nets on r13's layout pass sign-off's
   routing and DRC checks (`runs/eco-route-obstructions.rst`).
 - A build that repeats: `optimize_mirroring`, whose result followed the length of the run folder's path,
-  replaced by an own mirroring pass in name order (`runs/r15-release-1.1.rst`); two builds of r15 gave identical databases from synthesis through global route (`runs/r15-checksums.txt`).
+  replaced by an own mirroring pass in name order (`runs/r15-release-1.1.rst`); two builds gave identical files at every stage of 1.0 (r15 and r16, detailed route included; `runs/r16-checksums.txt`).
 - The thin slew margin on the scan inputs (317 ps against 320 in r14): the buffers behind the `scan_in` pins
   that drive a chain head more than 50 um away are BUFx6f; the worst slew of r15 is 273 ps, elsewhere.
 - The ECO route's shorts at new pins: every ECO round places a new or resized cell again where held M1
   wiring lies under it, where a pin's preferred access point lies under held M2 wiring, or where its own M2
   meets held M2 (`flow/eco_sites.tcl`).
+- ECO 1's routing fault of r15, at cause: the M2 pin of a new flop (`u_bridge.stalls[8]`/D) stood 9 nm along
+  and 18 nm across from a held via landing on the next track, under M2's 20 nm corner spacing; both shapes are
+  fixed in the ECO route, and the router checks no pair of fixed shapes. The site check now holds each M2 pin
+  of a new or resized cell to that spacing against held M2 (`flow/eco_sites.tcl`); `scripts/eco_sites_probe.tcl`
+  flags that flop in r15's ECO 1 layout and no cell of release 1.0's, and r16's ECO 1 passes `routing`.
+- ECO 1's cost on held paths: on placement parasitics the first round buffered held nets whose routed slew was
+  within limits, and one held path lost 48 ps (r15: +55.2 to +7.5 ps). Held nets are now don't-touch for that
+  repair; r16's ECO 1 has the block's own worst setup path, +12.1 ps (`runs/r16-release-1.1.rst`).
 - Hand-off views with supply pins as `pg_pin` in the timing models, the specification, interface and
   integration documents, and the reset cases of the statement of work mapped to bench runs (`doc/spec.rst`,
   Verification).
@@ -139,18 +138,14 @@ Closed:
 
 Open:
 
-- ECO 1 fails sign-off's `routing` on one M2 corner spacing between a new and a held net, which the ECO route
-  did not mark (pending row `saat_slice_eco1:routing`); its cause was not read.
-- ECO 1 costs held paths a few picoseconds: the worst setup path of the ECO, a held path from `gen_bank[0]`
-  to `gen_bank[6]`, has +7.5 ps against the block's +12.1 ps (not read further).
-- Release 1.1 is not made. Its build, run r15, was started three times in one folder and finished by hand
-  for ECO 1 (Status), so it is not one clean `make signoff`, and `signoff run signoff/saat_slice_eco1.toml
-  --release` was not run. Two builds were compared only through global route.
+- Release 1.1 is made from run r16 (Status), but ECO 1 has not yet been built twice from one flow, so its stages' repeatability is not shown.
 - None of the mutants that sign-off draws falls in the `STALLS` logic; 11 of 12 faults planted in a copy of that logic
   were caught, and one that skips the event flop (a count one cycle late) was not.
 - Layer RC correlation (`layer_rc`): per net median and 95th percentile far above 5% and 15% (r15 figures in
-  the table), and 3,344 nets that the check could not compare in r15, where the ECO stage routes every net
-  globally again (not read further). The causes are the extraction's coupling capacitance on the far node of each segment, the
+  the table), and 3,344 nets that the check could not compare: every load so named (30 of 30 in r15) straddles
+  a gcell edge, against 22% of all input pins; the stored global routes of `8_route.odb` and `9_final.odb`
+  differ on 5 nets only and `pin_access` ahead of the estimate changed nothing, so neither the ECO stage's
+  global route nor missing access points is the cause, and why r14 showed none was not read. The causes are the extraction's coupling capacitance on the far node of each segment, the
   router's pin chaining on nets of more than 10 loads, and the spread of coupling between nets of one layer
   (`doc/layer_rc.rst`).
 - The mutant check of `signoff` lists mutants 102 and 109 as survivors, since its own one-minute proof cannot
@@ -160,9 +155,11 @@ Open:
   proved (`doc/spec.rst`, Verification). The proofs run outside CI.
 - Repair at global route stops short of its 30 ps setup margin on the max delay from `ring_rst_n`, and its
   upsizing there costs the same path's hold, which the ECO stage repairs. The path has 12 to 14 ps at sign-off
-  and is the first that any change near the reset synchroniser breaks (ECO 1's first round did, r15).
+  and is the first that any change near the reset synchroniser breaks (ECO 1's first round did, r15); it is
+  also ECO 1's worst path in r16.
 - The legalization of an ECO runs `pin_access` on the whole block two or three times a round, about 2.6
-  minutes each at 8 threads, and the route of ECO 1's 797 nets takes 28 GB, as much as a whole-block route.
+  minutes each at 8 threads, and the route of ECO 1's 750 nets took 22 GB in r16, three quarters of a
+  whole-block route.
 - Scan capture is neither timed nor simulated; the timing models cover the functional mode only
   (`doc/integration.rst`).
 - `signoff/saat_slice.toml` and `signoff/saat_slice_eco1.toml` name the databases under `build/`, so a build
@@ -190,6 +187,7 @@ Open:
 | `make stage-costs` | times every stage of a signed-off build endpoint by endpoint against sign-off (`doc/margins.rst`) |
 | `make routed-image` | draws the routed layout to `build/saat_slice/reports/9_final.png` |
 | `tests/proofs/run.sh` | the formal proofs of the mutants that no test can kill |
+| `DB=FILE.odb openroad -no_init -exit scripts/eco_sites_probe.tcl` | judges every cell with M2 of a routed layout as the ECO site check would judge a new cell there, and names those it flags |
 | `make eco1-lef-bad`, `make eco-check-bad`, `make check-faults`, `make views-faults`, `make clock-report-bad`, `make rc-correlation-bad` | show each own check failing on a broken input |
 
 Each stage saves a database and reruns only when the content of its inputs changes. `build/` may be a link to a
