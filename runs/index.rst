@@ -169,7 +169,7 @@ stages that measure them; a dash means that the stage was not reached.
      - 9,923
      - `r15-release-1.1.rst`
    * - r16
-     - SIGNOFF PASS of 1.0 (same files as r15 at every stage); ECO 1 passes every rule, its stale pending routing row removed; release run of ECO 1 SIGNOFF PASS (release 1.1)
+     - SIGNOFF PASS of 1.0 (same files as r15 at every stage); ECO 1 passes every rule, its stale pending routing row removed; release run of ECO 1 SIGNOFF PASS (release 1.1); a second clean build of the release commit passes both levels with the same files at every stage
      - +12.1
      - 0.0
      - +5.5 (FF)

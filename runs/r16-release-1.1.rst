@@ -171,3 +171,29 @@ clean checkout of ``fbb0acc`` in ``/work/r16rel``, with ``build/`` linked to r16
 Release 1.1 is ECO 1 of run r16. The mutant check caught 30 of 30 mutants and 18 of 20 in control logic, and
 lists mutants 102 and 109 as survivors, which its own short proof cannot decide (README, Open). Every other
 figure equals the ``make signoff`` run above.
+
+Second build
+------------
+
+``make signoff THREADS=8`` from a clean checkout of ``fbb0acc`` in ``/work/r17``, with ``build/`` linked to an empty
+folder, 16:07 to 18:15 (128 minutes), beside the release run for its first half hour:
+
+.. code-block:: text
+
+   SIGNOFF PASS saat_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS saat_slice_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its files equal r16's at every stage of both levels, ECO 1's placement, route and final views included
+(``runs/r16-checksums.txt``), and its ``--record`` left ``runs/signoff.csv`` as committed. So one clean
+``make signoff`` of the release commit signs off both levels, and the ECO's stages repeat as the block's do.
+Its own checks of both levels passed but the listed layer RC correlation, as in r16.
+
+Not done
+--------
+
+- The layer RC correlation stays open (``layer_rc`` in ``signoff/pending``): the 3,344 nets that it cannot compare
+  are not caused by the ECO stage's global route, as that row had guessed; each load named in r15's report
+  straddles a gcell edge (30 of 30, against 22% of all input pins), and ``pin_access`` ahead of the estimate
+  changed nothing. Why r14 showed none was not read.
+- None of the mutants that sign-off draws falls in the ``STALLS`` logic, and a planted count one cycle late is
+  not caught (README, Open).

@@ -19,7 +19,7 @@ Run r16 rebuilt release 1.0 and made ECO 1 (the `STALLS` register) on its final 
 `make signoff THREADS=8` from a clean checkout of commit `b140626`, with `build/` linked to an empty folder. It gave
 **SIGNOFF PASS** on `saat_slice` (28 checks). On `saat_slice_eco1` every check and rule passed but `routing`, which
 failed only on its pending row for run r15's corner-spacing fault, a row under which nothing failed any more;
-commit `fbb0acc` removes that row and records the run's figures in `runs/signoff.csv`. `signoff run signoff/saat_slice_eco1.toml --release` on that build, from a clean checkout of `fbb0acc`, gave **SIGNOFF PASS** (30 checks, the record check among them): **release 1.1 is made** from run r16. A second clean `make signoff THREADS=8`, of `fbb0acc` in another folder, was running when this was written; its result is not in this commit. The project's
+commit `fbb0acc` removes that row and records the run's figures in `runs/signoff.csv`. `signoff run signoff/saat_slice_eco1.toml --release` on that build, from a clean checkout of `fbb0acc`, gave **SIGNOFF PASS** (30 checks, the record check among them): **release 1.1 is made** from run r16. A second clean `make signoff THREADS=8`, of `fbb0acc` in another folder (run r16's second build, r17), gave **SIGNOFF PASS** on both levels (28 and 29 checks) and the same files as r16 at every stage of both levels, so one clean `make signoff` of the release commit signs off both. The project's
 own checks of both levels pass but the layer RC correlation, which stays listed (`layer_rc` in `signoff/pending`).
 Figures below name their run; `runs/r16-release-1.1.rst` holds the record.
 
@@ -46,7 +46,7 @@ Figures below name their run; `runs/r16-release-1.1.rst` holds the record.
 | Hand-off views | built and held to each other and to the layout | 10 items pass, pin plan among them | r15 `make views` |
 | Layer RC, each layer | R and C within 5% of extraction | M2 to M6 within 1.5%; M2's and M3's route overhead -9.2% and -5.9%; M7 C -15.5% on 661 um (fails) | r15, fit from r11 |
 | Layer RC, wire delay | per net median 5%, 95th percentile 15% | median 21.3%, 95th percentile 47.1%; 3,344 nets not compared (fails) | r15, fit from r11 |
-| Repeatable build | two clean builds give identical databases | identical files at every stage of 1.0, detailed route included, in r15's and r16's builds (folders of different path length); ECO 1 not yet compared between two builds of one flow | r15, r16, `runs/r16-checksums.txt` | |
+| Repeatable build | two clean builds give identical databases | identical files at every stage of both levels, detailed route and ECO 1 included, in r16's two builds (folders of different path length); 1.0 also equal to r15's build | r15, r16, `runs/r16-checksums.txt` | |
 | ECO 1 setup and hold | as the block | setup +12.1 ps at SS (the block's own worst path, `ring_rst_n` to its synchroniser), hold +5.4 ps at FF and +26.3 ps at SS; worst slew 273 ps | r16 sign-off of ECO 1 |
 | ECO 1 cells and nets | cells moved 0; at most 479 added, 290 removed, 1,199 nets rerouted | 0 moved, 442 added, 212 removed, 962 nets rerouted | r16 sign-off of ECO 1 |
 | ECO 1 route | 0 router markers, every unchanged net's wiring unchanged | 750 nets routed with 0 markers; wire check passes; sign-off `routing` passes every rule | r16 |
@@ -114,7 +114,7 @@ Closed:
   had left six corner-spacing faults, and trial reroutes of 187 and 300 nets on r13's layout pass sign-off's
   routing and DRC checks (`runs/eco-route-obstructions.rst`).
 - A build that repeats: `optimize_mirroring`, whose result followed the length of the run folder's path,
-  replaced by an own mirroring pass in name order (`runs/r15-release-1.1.rst`); two builds gave identical files at every stage of 1.0 (r15 and r16, detailed route included; `runs/r16-checksums.txt`).
+  replaced by an own mirroring pass in name order (`runs/r15-release-1.1.rst`); r16's two clean builds gave identical files at every stage of both levels, detailed route and ECO 1 included, and 1.0 equals r15's build (`runs/r16-checksums.txt`).
 - The thin slew margin on the scan inputs (317 ps against 320 in r14): the buffers behind the `scan_in` pins
   that drive a chain head more than 50 um away are BUFx6f; the worst slew of r15 is 273 ps, elsewhere.
 - The ECO route's shorts at new pins: every ECO round places a new or resized cell again where held M1
@@ -138,7 +138,6 @@ Closed:
 
 Open:
 
-- Release 1.1 is made from run r16 (Status), but ECO 1 has not yet been built twice from one flow, so its stages' repeatability is not shown.
 - None of the mutants that sign-off draws falls in the `STALLS` logic; 11 of 12 faults planted in a copy of that logic
   were caught, and one that skips the event flop (a count one cycle late) was not.
 - Layer RC correlation (`layer_rc`): per net median and 95th percentile far above 5% and 15% (r15 figures in
