@@ -63,7 +63,7 @@ module apb_regs (
   assign word = apb_paddr[11:2];
   assign id_sel = word == 10'h000;
   assign bridge_sel = word == 10'h001;
-  assign core_sel = word[9:4] == 6'h04 && word[3:0] <= 4'd9;
+  assign core_sel = word[9:4] == 6'h04 && word[3:0] <= 4'd10;
   assign unmapped = !id_sel && !bridge_sel && !core_sel;
 
   // Register the answer from the first cycle with psel, because the 5 ns input and output budgets

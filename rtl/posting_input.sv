@@ -29,6 +29,7 @@ module posting_input
   output logic [2:0]                      ev_postings,
   output logic                            ev_drop_beat,
   output logic [2:0]                      ev_drop_ids,
+  output logic                            ev_stall,
 
   // Operation to the crossbar
   output logic                            op_valid,
@@ -186,6 +187,9 @@ module posting_input
 
   // Force the port low from the first cycle of reset, one edge before the flop clears
   assign post_ready = ready_q && !rst;
+
+  // Flag a stalled offer from the ready flop, not from the output port
+  assign ev_stall = post_valid && !ready_q;
 
   // Take a beat into the three-entry buffer
   // post_ready is registered and does not wait for this cycle's pop, so a third entry

@@ -22,6 +22,7 @@ module reg_bridge
   input  logic [2:0]  ev_postings,
   input  logic        ev_drop_beat,
   input  logic [2:0]  ev_drop_ids,
+  input  logic        ev_stall,
 
   // Status
   input  logic        st_open,
@@ -43,6 +44,7 @@ module reg_bridge
   localparam logic [3:0] ADDR_OVERFLOWS = 4'd7;
   localparam logic [3:0] ADDR_REBUILDS = 4'd8;
   localparam logic [3:0] ADDR_BANKS = 4'd9;
+  localparam logic [3:0] ADDR_STALLS = 4'd10;
 
   logic        req_sync;
   logic        armed;
@@ -57,6 +59,7 @@ module reg_bridge
   logic [2:0]  postings_event;
   logic        drop_beat_event;
   logic [2:0]  drop_ids_event;
+  logic        stall_event;
 
   logic        status_open;
   logic        status_sweep;
@@ -70,6 +73,7 @@ module reg_bridge
   logic [31:0] drop_ids;
   logic [31:0] overflows;
   logic [31:0] rebuilds;
+  logic [31:0] stalls;
 
   // Send the reset flag to the APB side
   // The flop is kept apart from any copy of the reset elsewhere, so that the synchroniser has one source.
@@ -110,6 +114,7 @@ module reg_bridge
       postings_event <= '0;
       drop_beat_event <= 1'b0;
       drop_ids_event <= '0;
+      stall_event <= 1'b0;
     end else begin
       query_end_event <= ev_query_end;
       overflow_event <= ev_overflow;
@@ -117,6 +122,7 @@ module reg_bridge
       postings_event <= ev_postings;
       drop_beat_event <= ev_drop_beat;
       drop_ids_event <= ev_drop_ids;
+      stall_event <= ev_stall;
     end
   end
 
@@ -137,6 +143,7 @@ module reg_bridge
       drop_ids <= '0;
       overflows <= '0;
       rebuilds <= '0;
+      stalls <= '0;
     end else begin
       queries <= queries + 32'(query_end_event);
       postings <= postings + 32'(postings_event);
@@ -144,6 +151,7 @@ module reg_bridge
       drop_ids <= drop_ids + 32'(drop_ids_event);
       overflows <= overflows + 32'(overflow_event);
       rebuilds <= rebuilds + 32'(rebuild_event);
+      stalls <= stalls + 32'(stall_event);
     end
   end
 
@@ -170,6 +178,7 @@ module reg_bridge
       ADDR_OVERFLOWS: read_value = overflows;
       ADDR_REBUILDS: read_value = rebuilds;
       ADDR_BANKS: read_value = 32'(BANKS);
+      ADDR_STALLS: read_value = stalls;
       default: read_value = '0;
     endcase
   end

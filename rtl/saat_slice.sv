@@ -158,6 +158,7 @@ module saat_slice
   logic [2:0]                                  ev_postings;
   logic                                        ev_drop_beat;
   logic [2:0]                                  ev_drop_ids;
+  logic                                        ev_stall;
   logic                                        st_open;
   logic                                        st_sweep;
   logic                                        st_rebuild;
@@ -234,6 +235,7 @@ module saat_slice
     .ev_postings     (ev_postings),
     .ev_drop_beat    (ev_drop_beat),
     .ev_drop_ids     (ev_drop_ids),
+    .ev_stall        (ev_stall),
     .op_valid        (op_valid),
     .op_mark         (op_mark),
     .op_bank_lanes   (op_bank_lanes),
@@ -469,6 +471,7 @@ module saat_slice
     .ev_postings   (ev_postings),
     .ev_drop_beat  (ev_drop_beat),
     .ev_drop_ids   (ev_drop_ids),
+    .ev_stall      (ev_stall),
     .st_open       (st_open),
     .st_sweep      (st_sweep),
     .st_rebuild    (st_rebuild),

@@ -105,6 +105,55 @@ package saat_model;
     endfunction
   endclass
 
+  // STALLS counter
+  // The testbench cannot see the core cycle in which a CONTROL clear acts, so from the start
+  // of a clear until its access ends the count is kept as a range, low to high.
+  class stall_counter;
+    bit        stall_event;
+    bit        clearing;
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [31:0] since_clear;
+    longint    stalled_cycles;
+
+    // Advance one clk edge with the port as sampled at that edge
+    function void step(bit in_reset, bit valid, bit ready);
+      if (in_reset) begin
+        low = 0;
+        high = 0;
+        since_clear = 0;
+      end else begin
+        low = clearing ? 32'h0 : low + 32'(stall_event);
+        high = high + 32'(stall_event);
+        since_clear = since_clear + 32'(stall_event);
+      end
+      stall_event = !in_reset && valid && !ready;
+      if (stall_event) stalled_cycles++;
+    endfunction
+
+    // Open the range at the start of a clear, close it when the access ends
+    function void clear_start();
+      clearing = 1;
+      low = 0;
+      since_clear = 0;
+    endfunction
+
+    function void clear_end(bit done);
+      clearing = 0;
+      if (done) high = since_clear;
+    endfunction
+
+    function bit exact();
+      return !clearing && low == high;
+    endfunction
+
+    // Take a value read while nothing counted as the count
+    function void settle(bit [31:0] value);
+      low = value;
+      high = value;
+    endfunction
+  endclass
+
   // One query as seen at the ports
   class saat_query;
     int        index;
