@@ -78,7 +78,7 @@ $(RUN_DIR)/3_pdn.odb: $(RUN_DIR)/pdn.sha $(RUN_DIR)/2_floorplan.odb
 place: $(RUN_DIR)/4_place.odb
 
 $(RUN_DIR)/place.sha: FORCE
-	@$(STAMP) $@ "" flow/common.tcl flow/place.tcl flow/pins.tcl flow/mirror.tcl flow/layer_rc_fitted.tcl $(FUNC_SDC)
+	@$(STAMP) $@ "" flow/common.tcl flow/place.tcl flow/spares.tcl flow/pins.tcl flow/mirror.tcl flow/layer_rc_fitted.tcl $(FUNC_SDC)
 
 $(RUN_DIR)/4_place.odb: $(RUN_DIR)/place.sha $(RUN_DIR)/3_pdn.odb
 	$(OPENROAD) -log $(LOG_DIR)/4_place.log flow/place.tcl
@@ -259,18 +259,15 @@ OWN_CHECKS ?=
 OWN_MAKE := $(MAKE)
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := $(BUILD)/signoff/saat_slice
-# The block's sign-off and own checks run beside the ECO's build, and the
-# ECO's sign-off starts once the block's has recorded its figures. The ECO's
-# own checks start with its final views. Each step leaves its exit status in
-# SIGNOFF_STATUS.
+# Each step leaves its exit status in SIGNOFF_STATUS.
 SIGNOFF_STATUS := $(BUILD)/signoff/status
-.PHONY: signoff-block signoff-block-checks signoff-eco1 signoff-eco1-checks
+.PHONY: signoff-block signoff-block-checks
 signoff:
 	@mkdir -p $(SIGNOFF_STATUS)
 	rm -f $(SIGNOFF_STATUS)/*
-	-$(MAKE) -j3 -k signoff-block-checks signoff-eco1 signoff-eco1-checks
+	-$(MAKE) -k signoff-block-checks
 	@status=0; \
-	for step in block block-checks eco1 eco1-checks; do \
+	for step in block block-checks; do \
 	  if [ "$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null)" = 0 ]; then echo "signoff: $$step passed"; \
 	  else echo "signoff: $$step FAILED"; status=1; fi; \
 	done; \
@@ -284,15 +281,6 @@ signoff-block: $(RUN_DIR)/9_final.gds
 signoff-block-checks: signoff-block
 	status=0; for check in $(OWN_CHECKS); do $(OWN_MAKE) $$check || status=1; done; \
 	echo $$status > $(SIGNOFF_STATUS)/block-checks
-
-signoff-eco1: eco1-final eco1-frozen signoff-block
-	signoff run $(ECO1_CONFIG) --out $(BUILD)/signoff/$(ECO1) -j $(SIGNOFF_JOBS) --record 2>&1 \
-	  | tee $(ECO1_DIR)/logs/signoff.log; \
-	echo $$? > $(SIGNOFF_STATUS)/eco1
-
-signoff-eco1-checks: eco1-final
-	status=0; for check in $(ECO1_CHECKS); do $(OWN_MAKE) $$check || status=1; done; \
-	echo $$status > $(SIGNOFF_STATUS)/eco1-checks
 
 # Scan chains
 # The stitched database is kept only if its chains pass the scan check.
@@ -395,6 +383,72 @@ rc-correlation-bad: $(RC_ODB) $(RC_SPEF)
 	  $(OPENROAD) -log $(LOG_DIR)/rc_correlation_bad.log scripts/check_rc_correlation.tcl
 	grep -q '^  M4 off the extraction' $(RUN_DIR)/reports/rc_correlation_bad.txt
 
+# Spare cells of the final database against the placed list
+SPARE_ODB ?= $(RUN_DIR)/9_final.odb
+.PHONY: spare-check spare-check-bad spare-coverage spare-coverage-faults
+OWN_CHECKS += spare-check spare-coverage
+spare-check: $(SPARE_ODB)
+	@mkdir -p $(LOG_DIR)
+	CHECK_ODB=$(SPARE_ODB) CHECK_SPARES=$(RUN_DIR)/reports/spares.txt CHECK_REPORT=$(RUN_DIR)/reports/spare_check.txt \
+	  $(OPENROAD) -log $(LOG_DIR)/check_spares.log scripts/check_spares.tcl
+
+# The check is seen to fail on a moved input, a loaded output and a released gate
+spare-check-bad: $(SPARE_ODB)
+	CASE_INPUT=$(SPARE_ODB) CASE_OUTPUT=$(RUN_DIR)/spares_bad.odb \
+	  $(OPENROAD) -log $(LOG_DIR)/spares_bad.log tests/cases/spares/break_spares.tcl
+	! CHECK_ODB=$(RUN_DIR)/spares_bad.odb CHECK_SPARES=$(RUN_DIR)/reports/spares.txt \
+	  CHECK_REPORT=$(RUN_DIR)/reports/spare_check_bad.txt \
+	  $(OPENROAD) -log $(LOG_DIR)/check_spares_bad.log scripts/check_spares.tcl
+	grep -q '^FAIL  tied: 2 ' $(RUN_DIR)/reports/spare_check_bad.txt
+	grep -q '^FAIL  unloaded: 1 ' $(RUN_DIR)/reports/spare_check_bad.txt
+	grep -q '^FAIL  dont_touch: 1 ' $(RUN_DIR)/reports/spare_check_bad.txt
+	rm -f $(RUN_DIR)/spares_bad.odb
+
+# Coverage of ECO 1's patch by the spares
+# The patch fixture comes from release 1.1's build and is committed. The
+# report maps it onto the spares of the final database in lists of its own.
+SPARE_FIXTURE := tests/cases/spares/eco1_patch.txt
+spare-coverage: $(SPARE_ODB) $(PLATFORM_DIR)/platform.tcl
+	@mkdir -p $(LOG_DIR) $(RUN_DIR)/reports
+	SPARE_ODB=$(SPARE_ODB) SPARE_LIST=$(RUN_DIR)/reports/spare_list.txt \
+	  $(OPENROAD) -log $(LOG_DIR)/spare_list.log scripts/spare_list.tcl
+	python3 scripts/spare_coverage.py $(SPARE_FIXTURE) $(RUN_DIR)/reports/spare_list.txt \
+	  $(RUN_DIR)/reports/spare_coverage.txt --platform $(PLATFORM_DIR)/platform.tcl | tee $(LOG_DIR)/spare_coverage.log
+
+# The coverage is seen to fail on a wrong recipe, a broken fixture line, a
+# master without a recipe and bad spare lists
+spare-coverage-faults: $(PLATFORM_DIR)/platform.tcl
+	COVERAGE_WORK=$(BUILD)/spare_coverage_cases tests/cases/spares/run_coverage_faults.sh $<
+
+# Fixture of ECO 1's patch, written again from a build of release 1.1
+# ECO1_BUILD holds that build's saat_slice and saat_slice_eco1 folders.
+ECO1_BUILD ?= $(BUILD)
+FIXTURE_SOURCE ?= run r16, ECO 1 of release 1.1 (saat_slice_eco1/9_final.odb against saat_slice/9_final.odb)
+FIXTURE_INPUTS = FIXTURE_ECO_ODB=$(ECO1_BUILD)/saat_slice_eco1/9_final.odb FIXTURE_BASE_ODB=$(ECO1_BUILD)/saat_slice/9_final.odb
+.PHONY: eco1-patch-fixture eco1-patch-fixture-bad spare-list-synthetic
+eco1-patch-fixture:
+	@mkdir -p $(BUILD)/logs
+	$(FIXTURE_INPUTS) FIXTURE_NEW_CELLS=$(ECO1_BUILD)/saat_slice_eco1/reports/eco1_new_cells.txt \
+	  FIXTURE_OUTPUT=$(SPARE_FIXTURE) FIXTURE_SOURCE="$(FIXTURE_SOURCE)" \
+	  $(OPENROAD) -log $(BUILD)/logs/eco_patch_fixture.log scripts/eco_patch_fixture.tcl
+
+# The fixture is seen to fail on a list of new cells that names a held cell
+eco1-patch-fixture-bad:
+	@mkdir -p $(BUILD)/logs
+	! $(FIXTURE_INPUTS) FIXTURE_NEW_CELLS=tests/cases/spares/new_cells_held.txt \
+	  FIXTURE_OUTPUT=$(BUILD)/eco1_patch_bad.txt FIXTURE_SOURCE="a fault case" \
+	  $(OPENROAD) -log $(BUILD)/logs/eco_patch_fixture_bad.log scripts/eco_patch_fixture.tcl
+	grep -q 'place10239 of tests/cases/spares/new_cells_held.txt is not a patch cell' $(BUILD)/logs/eco_patch_fixture_bad.log
+
+spare-list-synthetic:
+	@mkdir -p $(BUILD)/logs
+	SPARES_INPUT=$(ECO1_BUILD)/saat_slice/9_final.odb SPARES_OUTPUT=$(BUILD)/synthetic_spares.odb \
+	  $(OPENROAD) -log $(BUILD)/logs/synthetic_spares.log tests/cases/spares/synthetic_spares.tcl
+	SPARE_ODB=$(BUILD)/synthetic_spares.odb SPARE_LIST=tests/cases/spares/synthetic_spares.txt \
+	  SPARE_SOURCE="a scratch copy of run r16's release 1.0 (saat_slice/9_final.odb) with 50 synthetic groups from tests/cases/spares/synthetic_spares.tcl" \
+	  $(OPENROAD) -log $(BUILD)/logs/spare_list_synthetic.log scripts/spare_list.tcl
+	rm -f $(BUILD)/synthetic_spares.odb
+
 # Placed design check, and the check on broken copies of the placed design
 .PHONY: check-faults
 check: $(RUN_DIR)/4_place.odb
@@ -424,178 +478,18 @@ routed-image: $(RUN_DIR)/9_final.gds
 
 # Continuous integration: sources, flow through placement, early sign-off, placed check
 SIGNOFF_CONFIG := signoff/saat_slice.toml
-ECO1_CONFIG := signoff/saat_slice_eco1.toml
 ci:
 	bash .ci/run
 
 clean-run:
 	rm -rf $(RUN_DIR)
 
-# Functional ECO 1 sources
-# The patch in eco/ is applied to a copy of the RTL, bench and design.json,
-# and the copy's design.json names its files from the project's root.
-ECO1 := saat_slice_eco1
-ECO1_DIR := $(BUILD)/$(ECO1)
-ECO1_SRC := $(ECO1_DIR)/src
-ECO1_PATCH := eco/eco1.patch
-.PHONY: eco1-sources
-eco1-sources: $(ECO1_SRC)/design.json
-
-$(ECO1_DIR)/sources.sha: FORCE
-	@$(STAMP) $@ "$(ECO1_SRC)" $(DESIGN_JSON) $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(ECO1_PATCH)
-
-$(ECO1_SRC)/design.json: $(ECO1_DIR)/sources.sha
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb $(ECO1_SRC)/
-	patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --reject-file=- < $(ECO1_PATCH)
-	sed -e 's#"\(rtl\|tb\)/#"$(ECO1_SRC)/\1/#' $(DESIGN_JSON) > $@.tmp
-	mv $@.tmp $@
-
-# Stage checksums of the block's build and of ECO 1
+# Stage checksums of the build
 # Two clean builds of one commit must list the same sums.
 STAGE_FILES := 1_synth.v 2_floorplan.odb 3_pdn.odb 4_place.odb 5_scan.odb 6_cts.odb 7_global_route.odb \
   8_route.odb 8_eco.odb 9_final.odb 9_final.def 9_final.v 9_final_ss.spef 9_final_ff.spef 9_final.gds
-ECO1_STAGE_FILES := 1_synth.v eco1_placed.odb eco1_routed.odb 8_eco1.odb 9_final.odb 9_final.def 9_final.v \
-  9_final_ss.spef 9_final_ff.spef 9_final.gds
 .PHONY: checksums
 checksums:
 	@mkdir -p $(RUN_DIR)/reports
 	scripts/stage_checksums.sh $(RUN_DIR) $(STAGE_FILES) > $(RUN_DIR)/reports/checksums.txt
-	scripts/stage_checksums.sh $(ECO1_DIR) $(ECO1_STAGE_FILES) | sed 's#  #  $(ECO1)/#' >> $(RUN_DIR)/reports/checksums.txt
 	cat $(RUN_DIR)/reports/checksums.txt
-
-# Functional ECO 1 on the block's final database
-# The patched copy is synthesised with the block's script. The patch is
-# built by simulation against the final netlist and applied with every
-# existing cell held, then checked by simulation, by an equivalence check cut
-# at the registers and by the scan check. Two rounds of the ECO stage follow,
-# each repairing only the patch's own cells and nets: the first on placement
-# parasitics before it routes the patch, the second on the extraction. The
-# final views come from the block's final stage.
-ECO1_BASE := $(BUILD)/saat_slice
-ECO1_RTL = $(patsubst $(CURDIR)/%,$(ECO1_SRC)/%,$(RTL_FILES))
-ECO1_PATCH_ARGS = --platform $(PLATFORM_DIR)/platform.tcl --ignore-output 'scan_out*'
-ECO1_MAKE = $(MAKE) RUN_DIR=$(ECO1_DIR) FINAL_INPUT=8_eco1.odb SIGNOFF_OUT=$(BUILD)/signoff/$(ECO1)
-.PHONY: eco1 eco1-final
-eco1: $(ECO1_DIR)/8_eco1.odb
-
-$(ECO1_DIR)/synth.sha: $(ECO1_SRC)/design.json FORCE
-	@$(STAMP) $@ "$(CORE_PERIOD_PS) $(TOP)" $(ECO1_SRC)/design.json $(ECO1_RTL) flow/synth.tcl flow/synth_summary.tcl
-
-$(ECO1_DIR)/1_synth.v: $(ECO1_DIR)/synth.sha $(PLATFORM_DIR)/platform.tcl
-	@mkdir -p $(ECO1_DIR)/logs
-	TMPDIR=/tmp RUN_DIR=$(ECO1_DIR) TOP=$(TOP) RTL_FILES="$(ECO1_RTL)" ABC_CLOCK_PS=$(CORE_PERIOD_PS) \
-	  yosys -q -l $(ECO1_DIR)/logs/1_synth.log -c flow/synth.tcl
-	tclsh flow/synth_summary.tcl $(ECO1_DIR)/reports/synth_stat.json $(ECO1_DIR)/reports/synth_summary.txt $(SLVT_CAP_PCT)
-
-# Build, apply and check the patch
-# Each new scan flop adds one flop and one inversion to its chain, and the
-# chain report keeps the block's wire lengths.
-$(ECO1_DIR)/patch.sha: FORCE
-	@$(STAMP) $@ "" flow/common.tcl flow/eco_patch.py flow/eco1_apply.tcl flow/eco_sites.tcl scripts/netlist_cec.py \
-	  scripts/check_scan.tcl eco/eco1_patterns.txt
-
-$(ECO1_DIR)/eco1_placed.odb: $(ECO1_DIR)/patch.sha $(ECO1_DIR)/1_synth.v $(ECO1_BASE)/9_final.odb
-	@mkdir -p $(ECO1_DIR)/logs $(ECO1_DIR)/reports
-	python3 flow/eco_patch.py $(ECO1_PATCH_ARGS) --patterns eco/eco1_patterns.txt \
-	  --database $(ECO1_BASE)/9_final.v --target $(ECO1_DIR)/1_synth.v --patch $(ECO1_DIR)/eco1_patch.tcl
-	cp $(ECO1_BASE)/reports/sync_flops.txt $(ECO1_DIR)/reports/sync_flops.txt
-	RUN_DIR=$(ECO1_DIR) ECO1_INPUT=$(ECO1_BASE)/9_final.odb ECO1_PATCH=$(ECO1_DIR)/eco1_patch.tcl \
-	  SYNC_FLOPS=$(ECO1_DIR)/reports/sync_flops.txt \
-	  $(TIMED) -o $(ECO1_DIR)/logs/eco1_apply.time $(OPENROAD) -log $(ECO1_DIR)/logs/eco1_apply.log flow/eco1_apply.tcl
-	python3 flow/eco_patch.py $(ECO1_PATCH_ARGS) --patterns eco/eco1_patterns.txt --seed 2 --check \
-	  --database $(ECO1_DIR)/eco1_placed.v --target $(ECO1_DIR)/1_synth.v
-	python3 scripts/netlist_cec.py $(ECO1_PATCH_ARGS) --work $(ECO1_DIR)/cec \
-	  --counterexample $(ECO1_DIR)/eco1_counterexample.txt $(ECO1_DIR)/1_synth.v $(ECO1_DIR)/eco1_placed.v
-	CHECK_ODB=$@ SYNC_FLOPS=$(ECO1_DIR)/reports/sync_flops.txt \
-	  $(OPENROAD) -log $(ECO1_DIR)/logs/eco1_scan_check.log scripts/check_scan.tcl
-	awk 'NR == FNR { if ($$1 ~ /^[0-9]+$$/) added[$$1] = $$3 - $$2; next } \
-	  $$1 ~ /^[0-9]+$$/ { $$3 += added[$$1]; $$4 += added[$$1] } { print }' \
-	  $(ECO1_DIR)/reports/eco1_chains.txt $(ECO1_BASE)/reports/scan_chains.txt > $(ECO1_DIR)/reports/scan_chains.txt
-
-# Route the patch's nets, then repair the patch's logic
-$(ECO1_DIR)/eco.sha: FORCE
-	@$(STAMP) $@ "$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO1_PLACED_MARGIN_PS)" \
-	  flow/common.tcl flow/multi_corner.tcl flow/eco.tcl flow/eco_sites.tcl flow/eco_route.tcl flow/layer_rc_fitted.tcl $(FUNC_SDC)
-
-# The first round repairs setup with a margin of ECO1_PLACED_MARGIN_PS,
-# because the STALLS carry chain lost 90 ps from placement parasitics to the
-# extraction of its route on the first trial.
-ECO1_PLACED_MARGIN_PS ?= 100
-$(ECO1_DIR)/eco1_routed.odb: $(ECO1_DIR)/eco.sha $(ECO1_DIR)/eco1_placed.odb
-	cut -d' ' -f1 $(ECO1_DIR)/reports/eco1_new_cells.txt > $(ECO1_DIR)/reports/eco1_scope_cells.txt
-	RUN_DIR=$(ECO1_DIR) ECO_INPUT=$(ECO1_DIR)/eco1_placed.odb ECO_OUTPUT=$@ ECO_TAG=eco1_route ECO_REPAIR=placement \
-	  ECO_SETUP_MARGIN_PS=$(ECO1_PLACED_MARGIN_PS) \
-	  ECO_NETS=$(ECO1_DIR)/reports/eco1_nets.txt \
-	  ECO_SCOPE_CELLS=$(ECO1_DIR)/reports/eco1_scope_cells.txt \
-	  $(TIMED) -o $(ECO1_DIR)/logs/eco1_routed.time $(OPENROAD) -log $(ECO1_DIR)/logs/eco1_routed.log flow/eco.tcl
-
-# Hold is repaired to no margin in the second round, because the held scan
-# input paths of 1.0 lie within the block's ECO margin and a repair that
-# reaches a held cell stops (RSZ-3009).
-$(ECO1_DIR)/8_eco1.odb: $(ECO1_DIR)/eco1_routed.odb
-	RUN_DIR=$(ECO1_DIR) ECO_INPUT=$< ECO_OUTPUT=$@ ECO_TAG=eco1_repair ECO_HOLD_MARGIN_PS=0 \
-	  ECO_SCOPE_CELLS=$(ECO1_DIR)/reports/eco1_scope_cells.txt \
-	  $(TIMED) -o $(ECO1_DIR)/logs/8_eco1.time $(OPENROAD) -log $(ECO1_DIR)/logs/8_eco1.log flow/eco.tcl
-
-# Final views of the ECO, from the block's final stage
-eco1-final: $(ECO1_DIR)/8_eco1.odb
-	$(ECO1_MAKE) $(ECO1_DIR)/9_final.gds
-
-# Own checks of ECO 1
-# The block's checks run on the ECO's final database through a make of its
-# own folder. The wire check compares every net with the block's final
-# database, and the abstract must equal the block's in size and pins.
-ECO1_CHECKS := eco1-scan-check eco1-scan-sim eco1-xstate eco1-xstate-final eco1-wires eco1-views eco1-lef \
-  eco1-clock-report eco1-rc-correlation eco1-slvt
-.PHONY: $(ECO1_CHECKS) eco1-lef-bad
-eco1-scan-check eco1-scan-sim eco1-views eco1-clock-report eco1-rc-correlation eco1-slvt: eco1-final
-eco1-scan-check:
-	$(ECO1_MAKE) scan-check-final
-eco1-scan-sim:
-	$(ECO1_MAKE) scan-sim-final
-eco1-views:
-	$(ECO1_MAKE) views
-eco1-clock-report:
-	$(ECO1_MAKE) clock-report
-eco1-rc-correlation:
-	$(ECO1_MAKE) rc-correlation
-eco1-slvt:
-	$(ECO1_MAKE) slvt-final
-
-eco1-xstate: $(ECO1_SRC)/design.json
-	DESIGN_JSON=$< XSTATE_WORK=$(ECO1_DIR)/xstate scripts/xstate_sim.sh
-
-eco1-xstate-final: eco1-final
-	XSTATE_WORK=$(ECO1_DIR)/xstate_final scripts/xstate_sim.sh $(ECO1_DIR)/9_final.v
-
-eco1-wires: eco1-final
-	cat $(ECO1_DIR)/reports/eco1_route_route_drc.rpt $(ECO1_DIR)/reports/eco1_repair_route_drc.rpt \
-	  > $(ECO1_DIR)/reports/eco1_route_drc.rpt
-	CHECK_INPUT=$(ECO1_BASE)/9_final.odb CHECK_OUTPUT=$(ECO1_DIR)/9_final.odb \
-	  CHECK_DRC=$(ECO1_DIR)/reports/eco1_route_drc.rpt CHECK_REPORT=$(ECO1_DIR)/reports/eco1_wires.txt \
-	  $(OPENROAD) -log $(ECO1_DIR)/logs/check_eco1_wires.log scripts/check_eco_wires.tcl
-
-eco1-lef: eco1-views
-	python3 scripts/compare_lef.py $(ECO1_BASE)/views/$(TOP).lef $(ECO1_DIR)/views/$(TOP).lef
-
-# The comparison is seen to fail on a copy with apb_clk two tracks along
-eco1-lef-bad: eco1-views
-	sed '0,/^ *RECT  3.984 0 4.008 0.084 ;/s//        RECT  4.032 0 4.056 0.084 ;/' $(ECO1_DIR)/views/$(TOP).lef \
-	  > $(ECO1_DIR)/views/moved_pin.lef
-	! python3 scripts/compare_lef.py $(ECO1_BASE)/views/$(TOP).lef $(ECO1_DIR)/views/moved_pin.lef \
-	  | tee $(ECO1_DIR)/logs/compare_lef_bad.log
-	grep -q 'pin apb_clk shapes differ' $(ECO1_DIR)/logs/compare_lef_bad.log
-
-# Frozen table of ECO 1 from the patch's lists
-# The generated file is committed. It is written again from the build's own
-# lists before the ECO's sign-off, which says whether it still equals the
-# committed one; the frozen check then fails on any removed cell or new sink
-# that the patch did not list, and on any moved cell.
-.PHONY: eco1-frozen
-eco1-frozen: $(ECO1_DIR)/eco1_placed.odb
-	python3 scripts/eco1_frozen.py $(ECO1_DIR)/reports signoff/$(ECO1).frozen.toml
-	if git diff --quiet -- signoff/$(ECO1).frozen.toml 2>/dev/null; then \
-	  echo "eco1-frozen: the frozen table equals the committed one"; \
-	else echo "eco1-frozen: the frozen table differs from the committed one"; fi

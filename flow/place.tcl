@@ -170,6 +170,9 @@ foreach bterm [$block getBTerms] {
 estimate_parasitics -placement
 repair_design
 
+# Place the spare cell groups
+source [file join [file dirname [info script]] spares.tcl]
+
 # Legalize
 # Cells are mirrored in a session of their own after this stage (flow/mirror.tcl).
 detailed_placement
@@ -198,7 +201,9 @@ set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 set cells 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
@@ -207,6 +212,10 @@ foreach inst [$block getInsts] {
   } else {
     set cell_area [expr {$cell_area + $area}]
     if {[$master getType] ne "CORE_WELLTAP"} { incr cells }
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spares
+    }
   }
 }
 set summary [open $::report_dir/place_summary.txt w]
@@ -215,7 +224,11 @@ foreach {key value} [list \
   cell_area_um2 [format %.1f $cell_area] \
   macro_area_um2 [format %.1f $macro_area] \
   core_area_um2 [format %.1f $core_area] \
+  spare_cells $spares \
+  spare_area_um2 [format %.1f $spare_area] \
+  spare_share_pct [format %.2f [expr {100 * $spare_area / $cell_area}]] \
   utilization_pct [format %.2f [expr {100 * ($cell_area + $macro_area) / $core_area}]] \
+  utilization_without_spares_pct [format %.2f [expr {100 * ($cell_area - $spare_area + $macro_area) / $core_area}]] \
   wns_ps [format %.1f $wns] \
   tns_ps [format %.1f $tns]] {
   puts $summary "$key $value"

@@ -104,10 +104,17 @@ proc fanout_pins {net} {
 }
 
 # Sort flops by clock domain
+# Spare flops are left off the chains, so that the core chains keep their
+# balance. The scan check judges their clock and ties on a line of its own.
 set flops {clk {} ring_clk {} apb_clk {}}
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_count
+    continue
+  }
   if {![string match SDFH* [$master getName]]} {
     fail "scan stitch: [$inst getName] ([$master getName]) is not a scan flop"
   }
@@ -123,6 +130,7 @@ foreach inst [$block getInsts] {
 dict for {port members} $flops {
   puts "scan stitch: [llength $members] flops in the $port domain"
 }
+puts "scan stitch: $spare_count spare flops left off the chains"
 
 # Find synchroniser first stages and their second stages
 # A first stage is followed by its own second stage in the chain, so that its

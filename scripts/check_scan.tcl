@@ -161,14 +161,21 @@ proc loads_of {net {inversions 0} {depth 0}} {
 }
 
 # Find every flop and its clock domain
+# Spare cells are set aside here and judged together on the spare_flops line.
 set flops {}
+set spares {}
 set domain_of {}
 set plain {}
 set falling {}
 set unknown {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+  if {[$master isBlock] || ![$master isSequential]} continue
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares $inst
+    continue
+  }
+  if {[string match ICG* [$master getName]]} continue
   if {![string match SDFH* [$master getName]]} {
     lappend plain [$inst getName]
     continue
@@ -183,7 +190,7 @@ foreach inst [$block getInsts] {
     lappend falling [$inst getName]
   }
 }
-puts "check_scan: [llength $flops] scan flops"
+puts "check_scan: [llength $flops] scan flops, [llength $spares] spare sequential cells"
 check scan_flops [expr {[llength $plain] == 0}] \
   "[llength $plain] sequential cells without scan[expr {[llength $plain] ? ", first [lindex $plain 0]" : ""}]"
 check clock_sources [expr {[llength $unknown] == 0}] \
@@ -196,6 +203,7 @@ set off_enable {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![string match SDFH* $name] && ![string match ICG* $name]} continue
+  if {[string match spare_* [$inst getName]]} continue
   lassign [source_of [$inst findITerm SE]] driver inversions
   if {![string match *dbBTerm* $driver] || [$driver getName] ne "scan_enable" || $inversions % 2} {
     lappend off_enable [$inst getName]
@@ -261,6 +269,7 @@ dict for {chain domain} $chain_domains {
   if {!$ended && [llength $broken] == 0} {
     lappend broken "chain $chain stops after [llength $members] flops"
   }
+  set members [lmap inst $members {expr {$inst in $spares ? [continue] : $inst}}]
   dict set chains $chain [list $members $inversions $ended]
   set first [expr {[llength $members] ? [[lindex $members 0] getName] : "-"}]
   set last [expr {[llength $members] ? [[lindex $members end] getName] : "-"}]
@@ -278,7 +287,7 @@ foreach inst $flops {
   }
 }
 check every_flop_chained [expr {[llength $unchained] == 0}] \
-  "[dict size $chain_of] of [llength $flops] flops on a chain[expr {[llength $unchained] ? ", first missing [lindex $unchained 0]" : ""}]"
+  "[expr {[llength $flops] - [llength $unchained]}] of [llength $flops] flops on a chain[expr {[llength $unchained] ? ", first missing [lindex $unchained 0]" : ""}]"
 
 # Check domains: one a chain, the ring and APB domains whole
 set mixed {}
@@ -352,5 +361,61 @@ dict for {chain traced} $chains {
 }
 check chain_ends [expr {[llength $ends_on_sync] == 0}] \
   "[llength $ends_on_sync] chains end on a synchroniser first stage[expr {[llength $ends_on_sync] ? ", first: [lindex $ends_on_sync 0]" : ""}]"
+
+# Check the spare flops
+# A spare flop must be a clk tree sink reached through buffers and inverters
+# only, with D, SI and SE on a tie cell's own net, no load on its outputs and
+# no place on a chain.
+proc tie_driven {iterm} {
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal]} {
+      set master [[[$driver getInst] getMaster] getName]
+      return [expr {[string match TIEHI* $master] || [string match TIELO* $master]}]
+    }
+  }
+  return 0
+}
+
+set offenders {}
+foreach inst $spares {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![string match SDFH* $master]} {
+    lappend offenders "$name is a $master, not a scan flop"
+    continue
+  }
+  set faults {}
+  lassign [source_of [$inst findITerm CLK]] driver inversions
+  if {![string match *dbBTerm* $driver] || [$driver getName] ne "clk"} {
+    set from [expr {$driver eq "NULL" ? "nothing" : [string match *dbBTerm* $driver] ? [$driver getName] :
+      "[[$driver getInst] getName]/[[$driver getMTerm] getName]"}]
+    lappend faults "clock from $from"
+  } elseif {$inversions % 2} {
+    lappend faults "clock inverted"
+  }
+  foreach pin {D SI SE} {
+    if {![tie_driven [$inst findITerm $pin]]} {
+      lappend faults "$pin not on a tie cell"
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+      lappend faults "[[$iterm getMTerm] getName] loaded"
+    }
+  }
+  if {[dict exists $chain_of $inst]} {
+    lappend faults "on chain [dict get $chain_of $inst]"
+  }
+  if {[llength $faults]} {
+    lappend offenders "$name [join $faults {, }]"
+  }
+}
+check spare_flops [expr {[llength $offenders] == 0}] \
+  "[llength $spares] spare flops, [llength $offenders] off the clk tree, untied, loaded or chained[expr {[llength $offenders] ? ", first: [lindex $offenders 0]" : ""}]"
 
 finish

@@ -2,7 +2,9 @@
 # Scan check against faulty chains
 # Usage: tests/scan/run_check_faults.sh [STITCHED_ODB [PLACED_ODB]]
 # Each fault must make scripts/check_scan.tcl fail on the named check, and the
-# clean database and a move within the balance limit must pass.
+# clean database and a move within the balance limit must pass. The spare
+# cases start from a copy of the stitched database with spare groups added by
+# tests/cases/spares/add_spares.tcl.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -25,17 +27,33 @@ done
 
 # Case, expected verdict, check expected to fail
 cases="
-clean         PASS -
-unstitched    FAIL chains_complete
-broken        FAIL chains_complete
-unchained     FAIL every_flop_chained
-mixed_domain  FAIL chain_domains
-unbalanced    FAIL core_balance
-balanced_move PASS -
-sync_end      FAIL chain_ends
-falling_edge  FAIL clock_edges
-scan_enable   FAIL scan_enable
+clean             PASS -
+unstitched        FAIL chains_complete
+broken            FAIL chains_complete
+unchained         FAIL every_flop_chained
+mixed_domain      FAIL chain_domains
+unbalanced        FAIL core_balance
+balanced_move     PASS -
+sync_end          FAIL chain_ends
+falling_edge      FAIL clock_edges
+scan_enable       FAIL scan_enable
+spared            PASS -
+spare_logic_d     FAIL spare_flops
+spare_gated_clock FAIL spare_flops
+spare_ring_clock  FAIL spare_flops
+spare_chained     FAIL spare_flops
+spare_loaded      FAIL spare_flops
+spare_plain_flop  FAIL spare_flops
 "
+
+# Add spare groups to a copy of the stitched database
+spared=$work/spared.odb
+rm -f "$spared"
+echo "scan_faults: adding spare groups to $stitched"
+if ! SPARE_INPUT=$stitched SPARE_OUTPUT=$spared \
+     $openroad_run tests/cases/spares/add_spares.tcl > "$work/spared.add.log" 2>&1; then
+  echo "scan_faults: spare groups could not be added, see $work/spared.add.log"
+fi
 
 misses=0
 while read -r name verdict check; do
@@ -43,9 +61,12 @@ while read -r name verdict check; do
   case $name in
     clean) odb=$stitched ;;
     unstitched) odb=$placed ;;
+    spared) odb=$spared ;;
     *)
       odb=$work/$name.odb
-      if ! BASE_ODB=$stitched CHAIN_REPORT=$report FAULT=$name OUT_ODB=$odb \
+      base=$stitched
+      case $name in spare_*) base=$spared ;; esac
+      if ! BASE_ODB=$base CHAIN_REPORT=$report FAULT=$name OUT_ODB=$odb \
            $openroad_run tests/scan/scan_faults.tcl > "$work/$name.fault.log" 2>&1; then
         echo "scan_faults: $name could not be written, see $work/$name.fault.log"
         misses=$((misses + 1))

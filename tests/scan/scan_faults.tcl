@@ -53,9 +53,35 @@ proc qn_net {inst} {
   [$inst findITerm QN] getNet
 }
 
+# Move a pin to another net
+# Spare tie nets are don't-touch, which blocks any change of their pins, so
+# the hold is lifted on both nets first.
 proc connect_to {term net} {
+  foreach held [list [$term getNet] $net] {
+    if {$held ne "NULL"} {
+      $held setDoNotTouch 0
+    }
+  }
   $term disconnect
   $term connect $net
+}
+
+proc spare_flop {} {
+  foreach inst [$::block getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+  }
+  error "no spare flop in $::env(BASE_ODB)"
+}
+
+proc first_inst {pattern} {
+  foreach inst [$::block getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no $pattern cell in $::env(BASE_ODB)"
 }
 
 puts "scan_faults: $fault"
@@ -137,6 +163,47 @@ switch $fault {
     # Move one flop's scan enable to a net of its own
     set flop [flop_at 5 300]
     connect_to [$flop findITerm SE] [odb::dbNet_create $block scan_fault_enable]
+  }
+  spare_logic_d {
+    # Move a spare flop's D onto the output net of a NAND gate
+    set spare [spare_flop]
+    connect_to [$spare findITerm D] [[[first_inst NAND2*] findITerm Y] getNet]
+  }
+  spare_gated_clock {
+    # Clock a spare flop behind a clock gate
+    set spare [spare_flop]
+    connect_to [$spare findITerm CLK] [[[first_inst ICG*] findITerm GCLK] getNet]
+  }
+  spare_ring_clock {
+    # Clock a spare flop from ring_clk
+    set spare [spare_flop]
+    connect_to [$spare findITerm CLK] [[$block findBTerm ring_clk] getNet]
+  }
+  spare_chained {
+    # Insert a spare flop into chain 3
+    set spare [spare_flop]
+    set before [flop_at 3 399]
+    set after [next_flop $before]
+    set out [odb::dbNet_create $block scan_fault_spare_out]
+    connect_to [$spare findITerm SI] [qn_net $before]
+    connect_to [$spare findITerm QN] $out
+    connect_to [$after findITerm SI] $out
+  }
+  spare_loaded {
+    # Load a spare flop's QN with an inverter
+    set spare [spare_flop]
+    set load [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_L] scan_fault_load]
+    set out [odb::dbNet_create $block scan_fault_spare_out]
+    connect_to [$spare findITerm QN] $out
+    connect_to [$load findITerm A] $out
+  }
+  spare_plain_flop {
+    # Add a spare flop without scan beside a spare group
+    set spare [spare_flop]
+    regexp {^(spare_[0-9]+_[0-9]+)_} [$spare getName] -> prefix
+    set plain [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L] ${prefix}_DFFHQNx1_0]
+    connect_to [$plain findITerm CLK] [[$spare findITerm CLK] getNet]
+    connect_to [$plain findITerm D] [[$spare findITerm D] getNet]
   }
   default {
     error "unknown fault $fault"
