@@ -240,6 +240,39 @@ the drop of the integrating level's grid down to those pins adds to it and must 
 r13 used 0.97% on VDD (6.8 mV, at a clock buffer in the middle band) and 1.26% on VSS (8.8 mV). The block drew
 94.8 mW at TT on the testbench's workload in the same run.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 2.0 the block holds 52 groups of spare cells, 1,104 cells in run r18, so that a later change of
+function can be made in metal alone. Their placement and mix are given in ``spec.rst`` (Spare cells).
+``build/saat_slice/reports/spares.txt`` lists each group with its grid column and row, its point in um and the
+number of register-heavy flops around it, and it gives the count of each master. ``make spare-coverage`` also
+writes ``build/saat_slice/reports/spare_list.txt``, with every spare cell's name, master and centre.
+
+============================= ======================================================================
+Object                        Name
+============================= ======================================================================
+Spare cell                    ``spare_C_R_TYPE_I`` (C and R the group's grid column and row, TYPE the
+                              master without ``_ASAP7_75t_L``, I the index within the group)
+Tie-high net of a group       ``spare_C_R_tie_hi``
+Tie-low net of a group        ``spare_C_R_tie_lo``
+============================= ======================================================================
+
+Flops, buffers and inverters have their inputs on the tie-low net, and the other gates on the tie-high net.
+Every output is unconnected. The gates, the tie cells and the tie nets are don't-touch. The 140 spare flops are
+on no scan chain, so the chain lengths in Scan do not count them.
+
+To use a spare gate, join its inputs and output to the logic in metal and cut its connections to the tie nets.
+Each spare flop's ``CLK`` is a sink of the ungated ``clk`` tree. When the logic that a spare flop joins runs
+behind a clock gate, or on ``ring_clk`` or ``apb_clk``, move its clock pin in metal to the nearest leaf net of
+that logic's own clock source, behind the same port or clock gate. Do not take the nearest leaf of just any
+clock, because the flop would then be clocked in the wrong domain or outside its clock gate.
+
+Leave the placement and every base layer as built. The change's frozen table in sign-off must keep the ports,
+pins, pin order, outline, placement, clock tree and base layers, with an exception only for each moved clock
+sink. Before you plan a change on the spares, note that they would carry only 98 of the 442 cells of ECO 1's
+patch (``spec.rst``, Spare cells).
+
 Open items
 ----------
 

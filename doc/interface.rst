@@ -176,7 +176,7 @@ Address  Name             Access Domain Reset   Description
 0x004    ``BRIDGE``       RO     APB    --      bit 0: core in reset; bit 1: the last core access ended
                                                 with an error
 0x100    ``CONTROL``      WO     core   --      write 1 to bit 0 to clear the counters 0x10C to 0x120
-                                                and, from ECO 1, ``STALLS``; reads 0 without error
+                                                and, from release 1.1, ``STALLS``; reads 0 without error
 0x104    ``SHIFT``        RW     core   0       bits 3:0: bucket shift, taken when a query opens
 0x108    ``STATUS``       RO     core   --      bit 0 query open; bit 1 sweep; bit 2 rebuild; bit 3
                                                 draining; bits 15:8 tag of the current or last query
@@ -187,7 +187,7 @@ Address  Name             Access Domain Reset   Description
 0x11C    ``OVERFLOWS``    RO     core   0       queries whose trailer has ``overflow`` set
 0x120    ``REBUILDS``     RO     core   0       candidate list rebuilds started
 0x124    ``BANKS``        RO     core   8       the ``BANKS`` parameter
-0x128    ``STALLS``       RO     core   0       ECO 1: cycles in which a posting beat waits
+0x128    ``STALLS``       RO     core   0       from release 1.1: cycles in which a posting beat waits
                                                 (``post_valid`` high, ``post_ready`` low)
 ======== ================ ====== ====== ======= =========================================================
 
@@ -199,10 +199,10 @@ Reserved bits read 0 and ignore writes. An access to any other address (includin
 in release 1.0) ends with ``apb_pslverr`` high, reads 0 and has no effect. A write to a read-only register is
 ignored and ends without error.
 
-``STALLS`` is the change of ECO 1 (release 1.1). It counts the rising edges of ``clk`` at which
-``post_valid`` is high and ``post_ready`` is low, whatever the reason for the wait (see Postings). Edges in a
-core reset, up to and including the edge at which the reset ends, are not counted. A counted edge is added at
-the next rising edge of ``clk``, so the count lags the port by one cycle.
+``STALLS`` is present from release 1.1. It counts the rising edges of ``clk`` at which ``post_valid`` is high and
+``post_ready`` is low, whatever the reason for the wait (see Postings). Edges in a core reset, up to and
+including the edge at which the reset ends, are not counted. A counted edge is added at the next rising edge of
+``clk``, so the count lags the port by one cycle.
 
 Ring
 ----

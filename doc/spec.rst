@@ -11,6 +11,10 @@ The design is implemented flat, as one level with the top module ``saat_slice``,
 is planned at 59,250 cells, ten SRAM macros among them, which is the size of its first synthesis (see Size
 below).
 
+Release 2.0 (revision B) has the function of release 1.1. It is implemented from synthesis again on the
+outline, pins, macros, clocks, modes and limits of release 1.0, and it adds spare cells for later metal-only
+changes (see Spare cells). Release 1.1 is built from its own commit, ``fbb0acc``.
+
 Clocks, modes and resets
 ------------------------
 
@@ -253,13 +257,13 @@ The core's reset flag reaches the APB side through a ``sync_cell``. While the fl
 at once with ``apb_pslverr`` high and read data 0, and an access that is waiting for its acknowledge ends the
 same way. The ring stages have no path to the other domains.
 
-ECO 1 (release 1.1) adds one read-only core register, ``STALLS`` at 0x128, which counts the cycles in which a
-posting beat waits (``interface.rst``, Registers). No port, clock, mode or other register changes. The posting
-input flags a cycle in which ``post_valid`` is high and its ready flop is low. The flag is taken from the flop
-rather than from ``post_ready``, which differs from it only during a core reset, when nothing is counted. The
-register bridge registers the flag with the other counter events and counts it beside them, so ``STALLS`` is
-reset and cleared with them. The APB slave passes core words up to 10 to the bridge, where release 1.0 stopped
-at 9.
+The read-only core register ``STALLS`` at 0x128 counts the cycles in which a posting beat waits
+(``interface.rst``, Registers). It was added in release 1.1 and is part of the RTL from release 2.0. No port,
+clock, mode or other register changed with it. The posting input flags a cycle in which ``post_valid`` is high
+and its ready flop is low. The flag is taken from the flop rather than from ``post_ready``, which differs from it
+only during a core reset, when nothing is counted. The register bridge registers the flag with the other counter
+events and counts it beside them, so ``STALLS`` is reset and cleared with them. The APB slave passes core words
+up to 10 to the bridge, where release 1.0 stopped at 9.
 
 Floorplan
 ---------
@@ -366,6 +370,97 @@ need 50 ps of hold on about 1,600 inputs, most of them driven straight from regi
 gains that margin, whereas one clocked late would need the input data held 50 ps longer. The lead is sized at
 the fast corner, and it costs the address and write-data setup paths, which are short, and gives the read path
 the same amount.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 2.0, groups of spare cells stand in every standard-cell region, so that a later change of function
+can be made in metal alone. ``flow/spares.tcl`` adds them after global placement and design repair, before
+legalization.
+
+The groups stand on a grid of 9 columns by 6 rows over the core. Its pitch of 29.1 by 29.2 um divides the core
+into steps of 30 um or less. Each grid point is moved to the nearest row site within 15 um that lies outside
+the 2 um macro halos and outside the pin keep-outs, which reach 5 um around each port pin's point on the core
+edge. The two grid points over the candidate macros have no group, which leaves 52 groups. In run r18 every
+standard-cell site lies within 20.8 um of a group.
+
+The cells of a group are placed in the rows nearest its point. The mix grows with the nearby flops, which are
+the flops of the register-heavy units (the register bridge, the query control and the bank queues of the
+crossbar) within 25 um of the point. Every spare cell is LVT (``_ASAP7_75t_L``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 12 14
+
+   * - Master
+     - Cells in a group
+     - Inputs on
+     - Cells in r18
+   * - ``SDFHx1``
+     - 1, and 1 more for every 30 nearby flops, at most 8
+     - tie-low
+     - 140
+   * - ``BUFx4f``, ``BUFx2``
+     - 1 each, and 1 more of each for every 100 nearby flops, at most 4 each
+     - tie-low
+     - 76 each
+   * - ``INVx1``
+     - 2, or 4 beside 100 or more nearby flops
+     - tie-low
+     - 132
+   * - ``NAND2xp5``, ``NOR2xp33``
+     - 2 each, or 3 each beside 100 or more nearby flops
+     - tie-high
+     - 118 each
+   * - ``AOI21xp5``, ``OAI21xp5``
+     - 1 each, or 2 each beside 100 or more nearby flops
+     - tie-high
+     - 66 each
+   * - ``AOI22xp5``, ``OAI22xp5``, ``NAND3xp33``, ``NOR3xp33``
+     - 1 each
+     - tie-high
+     - 52 each
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - --
+     - 52 each
+
+In r18, 14 groups stand beside 100 or more nearby flops. The 1,104 spare cells take 115.8 um\ :sup:`2`, 1.18% of
+the cell area, and raise the utilization after placement from 52.38% to 52.63%.
+
+A spare cell is named ``spare_C_R_TYPE_I``, where C and R are the grid column and row of its group, TYPE is its
+master without ``_ASAP7_75t_L`` and I counts the group's cells of that master from 0 (``spare_1_0_SDFHx1_7``).
+The group's tie cells drive the nets ``spare_C_R_tie_hi`` and ``spare_C_R_tie_lo``. Flops, buffers and
+inverters have every input on the tie-low net, and the other gates have theirs on the tie-high net. No spare
+output is connected.
+
+The spare gates, the tie cells and the tie nets are don't-touch, so repair and hold fixing leave them alone. The
+spare flops are left free, because a don't-touch flop stops the clock tree builder. Each spare flop's ``CLK`` is
+a sink of the ungated ``clk`` tree, its ``D``, ``SI`` and ``SE`` are on the tie-low net and its ``QN`` is
+unconnected. The scan stitcher passes over the spare flops by name, so they are on no chain and the twelve core
+chains keep their balance. The scan check judges them on a line of its own (``spare_flops``), which requires a
+clock from ``clk`` through buffers only, tied inputs, an unloaded output and no chain.
+
+A later metal-only change uses these cells and no others. It joins a spare's inputs and output to the logic in
+metal and cuts the spare's tie connections. A spare flop whose logic runs behind a clock gate, or on ``ring_clk``
+or ``apb_clk``, must be moved in metal to the nearest leaf net of that logic's own clock source, behind the same
+port or clock gate as the logic that it joins. The nearest leaf of another clock will not do, because the flop
+would then be clocked in the wrong domain or outside its clock gate. Placement and every base layer stay as
+built. The change's frozen table in sign-off keeps the ports, pins, pin order, outline, placement, clock tree and
+base layers, with an exception only for each moved clock sink.
+
+``make spare-check`` runs ``scripts/check_spares.tcl`` on the final database against the list written at
+placement (``reports/spares.txt``). It requires the count of each master as placed, the master that each name
+gives, don't-touch on every gate and tie cell, every spare within 10 um of its group's point, gate inputs on the
+group's tie nets, unloaded gate outputs and every site within 25 um of a group. ``make spare-check-bad`` shows
+it failing on a broken copy of the database.
+
+``make spare-coverage`` (``scripts/spare_coverage.py``) shows how far the spares would carry a change like
+ECO 1. It maps each of the 442 cells of ECO 1's patch, taken from release 1.1's build, by a recipe onto the
+free spares within 25 um of the cell's position in release 1.1, and it checks every recipe against the
+Liberty functions. On the placed database of r18, 98 of the 442 cells find their spares, 17 of the 33 flops
+among them. By the recipes the whole patch takes 744 spare cells, and it needs more NOR2, INV and OAI22 cells
+than the block holds, so a change of ECO 1's size cannot be made in metal alone.
 
 Scan
 ----
