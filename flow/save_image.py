@@ -46,6 +46,7 @@ def add_layer(name, frame, fill, hollow=False):
 
 tap_shapes = add_layer("TAPCELL", 0xd4d4d4, 0xd4d4d4)
 cell_shapes = add_layer("STDCELL", 0x5b84c4, 0x5b84c4)
+spare_shapes = add_layer("SPARE", 0xc000c0, 0xc000c0)
 macro_shapes = add_layer("MACRO", 0x303030, 0xc8893a)
 die_shapes = add_layer("DIE", 0x202020, 0x202020, hollow=True)
 pin_shapes = add_layer("PIN", 0xd01010, 0xd01010)
@@ -54,7 +55,7 @@ die_shapes.insert(die)
 
 # Copy the placed components as outlines
 # Instances without a name are special-net vias, not components.
-counts = {"macro": 0, "tap": 0, "cell": 0}
+counts = {"macro": 0, "tap": 0, "cell": 0, "spare": 0}
 for instance in top.each_inst():
     name = instance.property("NAME")
     if name is None:
@@ -72,10 +73,14 @@ for instance in top.each_inst():
     elif instance.cell.name.startswith("TAPCELL"):
         tap_shapes.insert(box)
         counts["tap"] += 1
+    elif name.startswith("spare_"):
+        spare_shapes.insert(box.enlarged(round(0.5 / design.dbu), round(0.5 / design.dbu)))
+        counts["spare"] += 1
     else:
         cell_shapes.insert(box)
         counts["cell"] += 1
-print(f"image: {counts['macro']} macros, {counts['cell']} standard cells, {counts['tap']} tap cells")
+print(f"image: {counts['macro']} macros, {counts['cell']} standard cells, {counts['spare']} spare cells, "
+      f"{counts['tap']} tap cells")
 
 # Mark the signal pins
 # The pin shapes are far below one pixel, so each one gets a square marker.
