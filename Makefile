@@ -449,6 +449,11 @@ spare-list-synthetic:
 	  $(OPENROAD) -log $(BUILD)/logs/spare_list_synthetic.log scripts/spare_list.tcl
 	rm -f $(BUILD)/synthetic_spares.odb
 
+# STALLS faults planted in copies of the RTL, each of which the bench must catch
+.PHONY: stalls-faults
+stalls-faults:
+	tests/cases/stalls/run_faults.sh $(BUILD)/stalls_faults
+
 # Placed design check, and the check on broken copies of the placed design
 .PHONY: check-faults
 check: $(RUN_DIR)/4_place.odb

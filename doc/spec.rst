@@ -502,16 +502,27 @@ Run                             Content
                                 each pass
 =============================== ==================================================================================
 
-STALLS checks of ECO 1
-~~~~~~~~~~~~~~~~~~~~~~
+STALLS checks
+~~~~~~~~~~~~~
 
-From ECO 1 the model also counts ``STALLS``. At every rising edge of ``clk`` it takes ``post_valid``,
-``post_ready`` and the core reset as the testbench sees them, through an event flop and a counter as the
-register bridge does. The testbench cannot see the core cycle in which a ``CONTROL`` clear acts, so from the
-start of a clear access until it ends the model keeps a low and a high count. A read of ``STALLS`` must lie
-between the low count at its start and the high count at its end, and a read during which neither count moved
-becomes the model's count. While no beat waits and no clear is open the two counts are equal, so the check is
-exact. ECO 1 adds no run. These steps of the twelve runs check ``STALLS``:
+The model counts ``STALLS`` from the ports. At every rising edge of ``clk`` it takes ``post_valid``,
+``post_ready`` and the core reset as the testbench sees them, and keeps a running total of the edges at which a
+beat waited. The register holds the total since its base, which is the total at the last clear or core reset.
+The event flop and the counter each take one edge, so a read that the bridge captures at edge P returns the
+total up to edge P-2 less the base, and a clear that acts at edge C moves the base to the total up to edge C-1.
+
+The testbench places every core access at a ``clk`` edge. The APB slave raises its request at the first APB
+edge after ``apb_psel`` rises, and the bridge acts at the third ``clk`` edge after that one, when both flops of
+the request's ``sync_cell`` hold it. A ``clk`` edge at the same instant as the APB edge may or may not see the
+request, so both candidate edges are then allowed. The placement is used only if ``apb_pready`` is seen 30 to
+40 ns after the bridge edge, which is the time the acknowledge needs to return. Otherwise the start and the end
+of the access bound the edge, and a read must lie within the range that these edges and the base give. A read
+during which the total did not move fixes the base. A clear that ends with ``apb_pslverr`` or is cut by an APB
+reset leaves the base open until a later core access ends.
+
+With reads and clears placed at one edge, a count that lands one edge early or late shows in any read or clear
+that falls inside a stall. Each run ends by printing its number of ``STALLS`` reads and how many of them were
+exact, and in the twelve runs every read is exact. These steps check ``STALLS``:
 
 =============================== ==================================================================================
 Run                             Step and check
@@ -519,14 +530,16 @@ Run                             Step and check
 every run                       ``STALLS`` is read with the other counters after the traffic and with the reset
                                 values, and must equal the model's count. ``test=ring`` has no postings and must
                                 read 0.
-``test=random``, seeds 1 to 3   reads among the APB accesses beside the traffic, within the model's range
+``test=random``, seeds 1 to 3   reads among the APB accesses beside the traffic, most of them while a beat waits
 ``test=apb``                    the reset value, reads at 0x128 and 0x12B without error, an ignored write, and
                                 ``apb_pslverr`` at 0x12C to 0x13C. A drain held by ``result_ready`` with the
                                 next query ended behind it makes a beat wait, and ``STALLS`` is read, cleared by
-                                ``CONTROL`` and read twice more 100 cycles apart. A beat is then offered through a
-                                core reset of 600 cycles and the sweep after it. The first core access after the
-                                reset reads ``STALLS``, and the exact check once the beat is taken shows whether
-                                an edge of the reset was counted.
+                                ``CONTROL`` and read twice more 100 cycles apart while the beat still waits.
+                                These three reads and the clear must each be placed at one edge, and the read
+                                once the beat is taken must be exact. A beat is then offered through a core reset
+                                of 600 cycles and the sweep after it. The first core access after the reset reads
+                                ``STALLS``, and the exact check once the beat is taken shows whether an edge of
+                                the reset was counted.
 ``test=holds``                  two reads 300 cycles apart while a dropped beat waits for a rebuild pass, which
                                 must differ by at least 300
 ``test=resets``, seeds 1 to 3   after the SHIFT read placed at the end of a core reset, the first core access
@@ -534,6 +547,31 @@ every run                       ``STALLS`` is read with the other counters after
 =============================== ==================================================================================
 
 No run reaches the wrap at 32 bits.
+
+The script ``tests/cases/stalls/run_faults.sh`` shows that the runs see such faults. It plants each patch of
+that folder in its own copy of ``rtl/``, builds the testbench with Verilator and runs the twelve runs on every
+copy. The script fails unless every run passes on the unchanged copy and at least one run fails on each fault.
+Give it a work folder as its argument. With four copies built at once it takes about four minutes. These are
+the faults and the runs that fail on them:
+
+=========================== ===================================================== ===========================
+Patch                       Fault                                                 Failing runs
+=========================== ===================================================== ===========================
+``event_flop_skipped``      the counter adds the stall flag without the event     random, resets, ``apb``,
+                            flop                                                  ``holds`` (8)
+``event_registered_twice``  a second flop behind the event flop                   the same 8
+``clear_late``              ``STALLS`` alone cleared by a registered copy of the  ``apb``
+                            clear
+``event_flop_no_reset``     the event flop has no reset                           resets, ``apb`` (4)
+``read_value_late``         the bridge captures a registered copy of the count    the same 8 as the first
+``ready_late``              the flag uses a registered copy of the ready flop     every run but ``workload``,
+                                                                                  ``endings`` and ``ring`` (9)
+``valid_late``              the flag uses a registered copy of ``post_valid``     every run but ``ring`` and
+                                                                                  ``holds`` (10)
+=========================== ===================================================== ===========================
+
+A flag taken from ``post_ready`` rather than the ready flop is not among them, because the two differ only
+while the core is in reset, when nothing is counted.
 
 Resets
 ~~~~~~

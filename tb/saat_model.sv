@@ -106,51 +106,96 @@ package saat_model;
   endclass
 
   // STALLS counter
-  // The testbench cannot see the core cycle in which a CONTROL clear acts, so from the start
-  // of a clear until its access ends the count is kept as a range, low to high.
+  // The register holds the stalled edges since its base, which is the running total at the
+  // last clear or core reset. A read that the bridge captures at edge P returns
+  // total[P-2] - base, because the event flop and the counter each take one edge, and a clear
+  // acting at edge C leaves the base at total[C-1]. Where the testbench cannot tell the edge
+  // of an access, it gives a range of edges, and the base becomes a range.
   class stall_counter;
-    bit        stall_event;
-    bit        clearing;
-    bit [31:0] low;
-    bit [31:0] high;
-    bit [31:0] since_clear;
-    longint    stalled_cycles;
+    longint total[$];
+    longint edge_ps[$];
+    longint base_low;
+    longint base_high;
+    longint reset_edge;
+    bit     clearing;
+
+    function new();
+      total.push_back(0);
+      edge_ps.push_back(0);
+      base_low = 0;
+      base_high = 0;
+      reset_edge = 0;
+      clearing = 0;
+    endfunction
+
+    function longint last_edge();
+      return longint'(total.size()) - 1;
+    endfunction
+
+    function longint stalled_cycles();
+      return total[total.size() - 1];
+    endfunction
 
     // Advance one clk edge with the port as sampled at that edge
-    function void step(bit in_reset, bit valid, bit ready);
+    function void step(longint now_ps, bit in_reset, bit valid, bit ready);
+      total.push_back(total[total.size() - 1] + longint'(!in_reset && valid && !ready));
+      edge_ps.push_back(now_ps);
       if (in_reset) begin
-        low = 0;
-        high = 0;
-        since_clear = 0;
-      end else begin
-        low = clearing ? 32'h0 : low + 32'(stall_event);
-        high = high + 32'(stall_event);
-        since_clear = since_clear + 32'(stall_event);
+        base_low = stalled_cycles();
+        base_high = base_low;
+        reset_edge = last_edge();
       end
-      stall_event = !in_reset && valid && !ready;
-      if (stall_event) stalled_cycles++;
     endfunction
 
-    // Open the range at the start of a clear, close it when the access ends
+    // First edge later than a time, one past the last edge if none is yet
+    function longint edge_after(longint at_ps);
+      longint n = last_edge() + 1;
+      while (n > 1 && edge_ps[n - 1] > at_ps) n--;
+      return n;
+    endfunction
+
+    function bit edge_on(longint at_ps);
+      longint n = edge_after(at_ps) - 1;
+      return n > 0 && edge_ps[n] == at_ps;
+    endfunction
+
+    // Range of a read captured at an edge from first to last, for a base from low to high
+    function void read_range(longint first, longint last, longint low_base, longint high_base,
+                             output longint low, output longint high);
+      low = total[first - 2] - high_base;
+      if (low < 0) low = 0;
+      high = total[last - 2] - low_base;
+    endfunction
+
+    // Open the base at the start of a clear
     function void clear_start();
       clearing = 1;
-      low = 0;
-      since_clear = 0;
     endfunction
 
-    function void clear_end(bit done);
+    // Move the base to a clear that acted at an edge from first to last
+    // A core reset after the earliest of these edges may have come after the clear.
+    function void cleared(longint first, longint last);
       clearing = 0;
-      if (done) high = since_clear;
+      if (reset_edge >= last) return;
+      if (reset_edge >= first) begin
+        if (total[first - 1] < base_low) base_low = total[first - 1];
+        if (total[last - 1] > base_high) base_high = total[last - 1];
+        return;
+      end
+      base_low = total[first - 1];
+      base_high = total[last - 1];
     endfunction
 
-    function bit exact();
-      return !clearing && low == high;
+    // Close a clear that may or may not have acted by the given edge
+    function void clear_unknown(longint last);
+      clearing = 0;
+      if (total[last - 1] > base_high) base_high = total[last - 1];
     endfunction
 
-    // Take a value read while nothing counted as the count
-    function void settle(bit [31:0] value);
-      low = value;
-      high = value;
+    // Take the base from a read during which the total stood still
+    function void settle(longint base);
+      base_low = base;
+      base_high = base;
     endfunction
   endclass
 

@@ -84,6 +84,10 @@ module saat_tb;
     int        start_resets;
     longint    start_cycle;
     longint    end_cycle;
+    longint    start_edge;
+    longint    end_edge;
+    longint    launch_ps = -1;
+    longint    end_ps;
   endclass
 
   // Posting driver item
@@ -191,6 +195,9 @@ module saat_tb;
   longint     expect_overflows = 0;
   longint     expect_rebuilds = 0;
   stall_counter stall_model = new();
+  int         stall_reads = 0;
+  int         stall_exact_reads = 0;
+  bit         stall_read_exact = 0;
 
   // Register state known to the bench
   int         shift_value = 0;
@@ -249,6 +256,12 @@ module saat_tb;
     end
   endfunction
 
+  // Take the time through a real, because Verilator reads $realtime as whole ns inside an integer cast
+  function automatic longint now_ps();
+    real now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
   function automatic string pick(bit condition, string chosen, string other);
     return condition ? chosen : other;
   endfunction
@@ -262,7 +275,8 @@ module saat_tb;
     if (finished) return;
     finished = 1;
     $display("[%0.3f ns] %0d clk cycles, %0d queries checked, %0d result beats, %0d ring beats, %0d APB transfers, %0d stalled cycles",
-             $realtime, cycle, total_checked, result_beats, ring_beats, apb_accesses, stall_model.stalled_cycles);
+             $realtime, cycle, total_checked, result_beats, ring_beats, apb_accesses, stall_model.stalled_cycles());
+    $display("[%0.3f ns] %0d STALLS reads, %0d of them exact", $realtime, stall_reads, stall_exact_reads);
     $display("[%0.3f ns] queries ended by stream %0d, budget %0d, bound %0d; %0d empty, %0d rebuilt, %0d with overflow; %0d checks predicted exactly",
              $realtime, ended_by[0], ended_by[1], ended_by[2], empty_queries, rebuilt_queries, overflow_queries, exact_checks);
     if (errors == 0) $display("BENCH PASS");
@@ -539,7 +553,7 @@ module saat_tb;
     if (!rst_n) core_low_seen = 1;
 
     // Count a refused offer as the register bridge does
-    stall_model.step(in_reset, post_valid, post_ready);
+    stall_model.step(now_ps(), in_reset, post_valid, post_ready);
 
     // Outputs forced low by the reset
     if (held_low) begin
@@ -661,6 +675,8 @@ module saat_tb;
     r.aborted = 1;
     r.done = 1;
     r.end_cycle = apb_cycle;
+    r.end_edge = cycle;
+    r.end_ps = now_ps();
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
     apb_state = 0;
@@ -673,12 +689,37 @@ module saat_tb;
     end
   endfunction
 
+  // Core edge at which a bridge access acts
+  // The slave raises its request at the APB edge after apb_psel rises, and the bridge acts at
+  // the third clk edge after that, once both synchroniser flops hold the request. A clk edge on
+  // the same instant may or may not see the request. The acknowledge then takes four APB edges
+  // to end the access, and the edge is only trusted when the access ended that way. Otherwise
+  // the whole access bounds it.
+  function automatic bit access_edges(apb_request r, output longint first, output longint last);
+    longint late;
+    longint early;
+    first = r.start_edge + 1;
+    last = r.end_edge;
+    if (r.launch_ps < 0 || r.aborted || r.slverr) return 0;
+    late = stall_model.edge_after(r.launch_ps) + 2;
+    early = stall_model.edge_on(r.launch_ps) ? late - 1 : late;
+    if (late > stall_model.last_edge()) return 0;
+    if (r.end_ps - stall_model.edge_ps[late] < 30000 || r.end_ps - stall_model.edge_ps[early] > 40000) return 0;
+    first = early;
+    last = late;
+    return 1;
+  endfunction
+
   function automatic void apb_complete();
     apb_request r = apb_current;
+    longint first;
+    longint last;
     r.rdata = apb_prdata;
     r.slverr = apb_pslverr;
     r.done = 1;
     r.end_cycle = apb_cycle;
+    r.end_edge = cycle;
+    r.end_ps = now_ps();
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
     apb_state = 0;
@@ -687,10 +728,17 @@ module saat_tb;
       fail($sformatf("read of 0x%03h ended with pslverr and data 0x%08h", r.addr, r.rdata));
     if (is_core_register(r.addr)) last_core_error = r.slverr;
 
-    // Close the clear range
-    // An aborted clear may still reach the core, so its range stays open until a later
+    // Place the STALLS base at the clear
+    // An aborted clear may still reach the core, so its base stays open until a later
     // core access ends.
-    if (stall_model.clearing && is_core_register(r.addr)) stall_model.clear_end(is_clear(r) && !r.slverr);
+    if (stall_model.clearing && is_core_register(r.addr)) begin
+      if (is_clear(r) && !r.slverr) begin
+        void'(access_edges(r, first, last));
+        stall_model.cleared(first, last);
+      end else begin
+        stall_model.clear_unknown(r.end_edge);
+      end
+    end
 
     // Follow the SHIFT register
     if (is_shift(r.addr)) begin
@@ -751,6 +799,7 @@ module saat_tb;
             apb_current = next;
             next.started = 1;
             next.start_cycle = apb_cycle;
+            next.start_edge = cycle;
             next.start_resets = core_resets;
             if (next.write && is_shift(next.addr)) shift_busy = 1;
             if (is_clear(next)) stall_model.clear_start();
@@ -767,6 +816,7 @@ module saat_tb;
         if (!apb_rst_n && !apb_current.keep_in_reset) begin
           apb_abort();
         end else begin
+          apb_current.launch_ps = now_ps();
           apb_penable <= 1'b1;
           apb_state = 2;
           apb_wait = 0;
@@ -1029,23 +1079,57 @@ module saat_tb;
   endtask
 
   // Read STALLS and compare it with the model
-  // While the input stalls or a clear is open, the value must lie between the model's low
-  // count at the start of the read and its high count at the end. A read during which the
-  // model stood still becomes the model's count.
+  // The count is exact when the read is timed to one clk edge and the base is known. A read
+  // during which the total stood still fixes the base. A core reset or an open clear during
+  // the read leaves the base anywhere between its values before and after.
   task automatic read_stalls(input string where, output bit [31:0] value, input bit [11:0] addr = AddrStalls);
-    bit [31:0] low_before = stall_model.low;
-    bit [31:0] high_before = stall_model.high;
-    bit        clearing_before = stall_model.clearing;
-    bit [31:0] low;
-    bit [31:0] high;
-    read_core(addr, value);
-    low = (stall_model.low < low_before) ? stall_model.low : low_before;
-    high = (stall_model.high > high_before) ? stall_model.high : high_before;
+    apb_request r;
+    longint     base_low;
+    longint     base_high;
+    longint     reset_edge;
+    bit         clearing;
+    bit         moved;
+    longint     first;
+    longint     last;
+    longint     low;
+    longint     high;
+
+    // Repeat while the bridge reports the core in reset
+    for (int i = 0; i < 40; i++) begin
+      base_low = stall_model.base_low;
+      base_high = stall_model.base_high;
+      reset_edge = stall_model.reset_edge;
+      clearing = stall_model.clearing;
+      r = new();
+      r.addr = addr;
+      apb_queue.push_back(r);
+      while (!r.done) @(posedge apb_clk);
+      if (!r.slverr && !r.aborted) break;
+      wait_apb_cycles(2);
+    end
+    value = r.rdata;
+    if (r.slverr || r.aborted) begin
+      fail($sformatf("read of 0x%03h kept ending with pslverr", addr));
+      return;
+    end
+
+    // Bound the base over the read
+    void'(access_edges(r, first, last));
+    moved = clearing || stall_model.reset_edge != reset_edge;
+    if (stall_model.base_low < base_low) base_low = stall_model.base_low;
+    if (stall_model.base_high > base_high) base_high = stall_model.base_high;
+    if (clearing && stall_model.total[last - 2] > base_high) base_high = stall_model.total[last - 2];
+    stall_model.read_range(first, last, base_low, base_high, low, high);
+
+    // Compare
+    stall_reads++;
+    stall_read_exact = low == high;
+    if (stall_read_exact) stall_exact_reads++;
     if (value < low || value > high)
-      fail($sformatf("%s: STALLS %0d, expected %0d to %0d", where, value, low, high));
-    else if (!clearing_before && !stall_model.clearing && low_before == stall_model.low
-             && high_before == stall_model.high)
-      stall_model.settle(value);
+      fail($sformatf("%s: STALLS %0d, expected %s", where, value,
+                     stall_read_exact ? $sformatf("%0d", low) : $sformatf("%0d to %0d", low, high)));
+    else if (!moved && stall_model.total[first - 2] == stall_model.total[last - 2])
+      stall_model.settle(stall_model.total[first - 2] - value);
   endtask
 
   // Compare every counter with the traffic sent, at a quiet time
@@ -2059,6 +2143,7 @@ module saat_tb;
     bit [31:0] before_clear;
     bit [31:0] after_clear;
     bit [31:0] later;
+    bit        timed;
     bit [11:0] unmapped[$] = '{12'h008, 12'h00C, 12'h010, 12'h0FC, 12'h12C, 12'h130, 12'h134, 12'h138,
                                 12'h13C, 12'h1FC, 12'h200, 12'h400, 12'h800, 12'h904, 12'hFFC};
 
@@ -2157,16 +2242,24 @@ module saat_tb;
     posting(10, 1, 2, 3, 4);
     while (!(offer_active && !post_ready && post_items.size() == 0 && cycle - offer_start > 100)) @(posedge clk);
     read_stalls("apb before a clear in mid-count", before_clear);
+    timed = stall_read_exact;
     write_expect(AddrControl, 1);
+    timed &= stall_model.base_low == stall_model.base_high;
     read_stalls("apb after a clear in mid-count", after_clear);
+    timed &= stall_read_exact;
     wait_cycles(100);
     read_stalls("apb after a clear in mid-count", later);
+    timed &= stall_read_exact;
     note($sformatf("apb: STALLS %0d before the clear, %0d after it, %0d later", before_clear, after_clear, later));
     if (before_clear < 100 || later <= after_clear)
       fail("apb: STALLS did not count while the input was held");
+
+    // A count one edge early or late shows only if these accesses are placed at one clk edge
+    if (!timed) fail("apb: a STALLS read or the clear in mid-count was not placed at one clk edge");
     ready_mode = ReadyHigh;
     wait_quiet();
     read_stalls("apb after the held input", later);
+    if (!stall_read_exact) fail("apb: STALLS read after the held input not exact");
     write_expect(AddrControl, 1);
     counters_cleared();
     check_counters("apb after a second clear");
