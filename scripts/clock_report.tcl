@@ -156,7 +156,7 @@ proc arrivals {pin} {
   return $times
 }
 
-# Sort the clock pins into registers and macros
+# Sort the clock pins into registers, spare flops and macros
 set sinks {}
 set macro_pins 0
 set unclocked {}
@@ -164,6 +164,9 @@ foreach pin [sta::all_registers -clock_pins] {
   set inst [sta::sta_to_db_inst [$pin instance]]
   set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
   if {$kind eq "register" && [drives_clock [lindex [$pin vertices] 0]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    set kind spare
+  }
   if {$kind eq "macro"} {
     incr macro_pins
   }
@@ -206,7 +209,7 @@ foreach clock {clk ring_clk apb_clk} {
     }
   }
   set total 0
-  foreach kind {port register macro} {
+  foreach kind {port register spare macro} {
     if {![dict exists $sinks $clock,$kind]} {
       lappend lines [format "%-9s %-6s %-9s %6d %8s %8s %8s %8s" $clock $corner $kind 0 - - - -]
       continue
