@@ -683,5 +683,7 @@ slice can do. It closes by induction with lemmas on the markers in flight in eve
 Every proof starts with the core reset asserted, so it covers every state that the slice can reach after a
 reset.
 
-On the RTL of ECO 1 the same draw gives the same result, 30 of 30 and 18 of 20 with the same two survivors,
-whose logic ECO 1 does not change. None of the drawn mutants falls in the ``STALLS`` logic.
+On the RTL of release 2.0, which holds ``STALLS``, the same draw gives the same result, 30 of 30 and 18 of 20
+with the same two survivors, whose logic ``STALLS`` does not change. ``slot_write`` and ``rebuild_pass`` pass
+again on that RTL with their controls failing (run r19); ``rebuild_start`` was not run again. None of the drawn
+mutants falls in the ``STALLS`` logic, and the faults planted there are given under STALLS checks.
