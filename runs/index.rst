@@ -178,6 +178,16 @@ stages that measure them; a dash means that the stage was not reached.
      - 68,609
      - 9,923
      - `r16-release-1.1.rst`
+   * - r19
+     - SIGNOFF PASS of revision B (``STALLS`` in the RTL, 52 spare cell groups); same files as the working build r18 at every stage; release run SIGNOFF PASS (release 2.0)
+     - +18.3
+     - 0.0
+     - +4.1 (FF)
+     - 0
+     - 0
+     - 70,455
+     - 10,136
+     - `r19-release-2.0.rst`
 
 RTL freeze
 ----------
@@ -206,3 +216,6 @@ with the final scan order.
 The flow sizes its core from the synthesized area with an allowance for placement growth, so it comes out 0.7%
 larger than the post-scan area asks for. The outline proposed for the limits is the 52% core, 262.28 x 174.86 um,
 inside a die of 266.60 x 179.18 um with the flow's pin margin of 2.16 um.
+
+Revision B (release 2.0) changes ``rtl/`` once more, at commit ``0167114``, which takes ``STALLS`` of ECO 1 into
+the RTL. The outline stays sized from the frozen figures above, and the spare cells come on top of them.
