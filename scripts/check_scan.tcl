@@ -1,6 +1,8 @@
 # Scan chain check
 # Usage: CHECK_ODB=build/saat_slice/5_scan.odb openroad -exit -no_splash scripts/check_scan.tcl
 # SYNC_FLOPS names the synchroniser list (default: reports/sync_flops.txt of RUN_DIR).
+# CHECK_USED names the spares in use after an ECO (the patch's list), and
+# CHECK_REPORT a file that takes the check's lines.
 
 set odb_file $::env(CHECK_ODB)
 set platform_file [file join $::env(PLATFORM_DIR) platform.tcl]
@@ -13,26 +15,38 @@ set chain_domains {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 clk 9 clk 1
 set core_chains {0 1 2 3 4 5 6 7 8 9 10 11}
 set balance_limit 1.05
 set failures 0
+set lines {}
+
+proc say {line} {
+  puts $line
+  lappend ::lines $line
+}
 
 proc check {name ok detail} {
   if {$ok} {
-    puts "PASS  $name: $detail"
+    say "PASS  $name: $detail"
   } else {
-    puts "FAIL  $name: $detail"
+    say "FAIL  $name: $detail"
     incr ::failures
   }
 }
 
 proc finish {} {
-  if {$::failures} {
-    puts "CHECK_SCAN: FAIL ($::failures checks failed)"
-    exit 1
+  set verdict [expr {$::failures ? "CHECK_SCAN: FAIL ($::failures checks failed)" : "CHECK_SCAN: PASS"}]
+  say $verdict
+  if {[info exists ::env(CHECK_REPORT)]} {
+    set out [open $::env(CHECK_REPORT) w]
+    puts $out [join $::lines "\n"]
+    close $out
   }
-  puts "CHECK_SCAN: PASS"
-  exit 0
+  exit [expr {$::failures ? 1 : 0}]
 }
 
-foreach file [list $odb_file $platform_file $sync_file] {
+set inputs [list $odb_file $platform_file $sync_file]
+if {[info exists ::env(CHECK_USED)]} {
+  lappend inputs $::env(CHECK_USED)
+}
+foreach file $inputs {
   if {![file exists $file]} {
     check inputs 0 "missing $file"
     finish
@@ -273,7 +287,7 @@ dict for {chain domain} $chain_domains {
   dict set chains $chain [list $members $inversions $ended]
   set first [expr {[llength $members] ? [[lindex $members 0] getName] : "-"}]
   set last [expr {[llength $members] ? [[lindex $members end] getName] : "-"}]
-  puts [format "check_scan: chain %-2d %-8s %5d flops, %5d inversions, %s, first %s, last %s" $chain $domain \
+  say [format "check_scan: chain %-2d %-8s %5d flops, %5d inversions, %s, first %s, last %s" $chain $domain \
     [llength $members] $inversions [expr {$ended ? "complete" : "BROKEN"}] $first $last]
 }
 check chains_complete [expr {[llength $broken] == 0}] \
@@ -379,8 +393,29 @@ proc tie_driven {iterm} {
   return 0
 }
 
+# Read the used list
+# Only the names are read here. The spare check holds each used spare to its
+# listed master and net.
+set used {}
+set unknown {}
+if {[info exists ::env(CHECK_USED)]} {
+  set in [open $::env(CHECK_USED) r]
+  foreach line [split [read $in] "\n"] {
+    set name [lindex [regexp -inline {^\s*([^#\s]\S*)} $line] 1]
+    if {$name eq ""} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend unknown $name
+    } elseif {$inst in $spares} {
+      lappend used $inst
+    }
+  }
+  close $in
+}
+
 set offenders {}
-foreach inst $spares {
+set unused [lmap inst $spares {expr {$inst in $used ? [continue] : $inst}}]
+foreach inst $unused {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {![string match SDFH* $master]} {
@@ -416,6 +451,88 @@ foreach inst $spares {
   }
 }
 check spare_flops [expr {[llength $offenders] == 0}] \
-  "[llength $spares] spare flops, [llength $offenders] off the clk tree, untied, loaded or chained[expr {[llength $offenders] ? ", first: [lindex $offenders 0]" : ""}]"
+  "[llength $unused] spare flops, [llength $offenders] off the clk tree, untied, loaded or chained[expr {[llength $offenders] ? ", first: [lindex $offenders 0]" : ""}]"
+if {![info exists ::env(CHECK_USED)]} finish
 
+# Check the spare flops in use
+# Each is a functional flop on no chain: D driven by logic, SE and SI still
+# on the group's tie cells and CLK on clk as placed.
+set misused {}
+foreach inst $used {
+  set name [$inst getName]
+  set faults {}
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    lappend misused "$name is a [[$inst getMaster] getName], not a scan flop"
+    continue
+  }
+  lassign [source_of [$inst findITerm CLK]] driver inversions
+  if {![string match *dbBTerm* $driver] || [$driver getName] ne "clk" || $inversions % 2} {
+    lappend faults "clock not from clk"
+  }
+  lassign [source_of [$inst findITerm D]] driver inversions
+  if {$driver eq "NULL"} {
+    lappend faults "D undriven"
+  } elseif {[tie_driven [$inst findITerm D]]} {
+    lappend faults "D still on a tie cell"
+  }
+  foreach pin {SI SE} {
+    if {![tie_driven [$inst findITerm $pin]]} {
+      lappend faults "$pin not on a tie cell"
+    }
+  }
+  if {[dict exists $chain_of $inst]} {
+    lappend faults "on chain [dict get $chain_of $inst]"
+  }
+  if {[llength $faults]} {
+    lappend misused "$name [join $faults {, }]"
+  }
+}
+foreach name $unknown {
+  lappend misused "$name of the used list not in the database"
+}
+check used_flops [expr {[llength $misused] == 0}] \
+  "[llength $used] spare flops in use ([join [lmap inst $used {$inst getName}] {, }]), [llength $misused] not on clk with D driven, SE and SI tied and no chain[expr {[llength $misused] ? ", first: [lindex $misused 0]" : ""}]"
+
+# List the fault sites that no chain tests
+# A flop in use is never shifted, so none of its pins is tested, and a cell
+# whose every load lies in that set is observed only through it.
+set hidden {}
+foreach inst $used {
+  dict set hidden $inst [$inst getName]
+}
+set grown 1
+while {$grown} {
+  set grown 0
+  dict for {inst through} $hidden {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach driver [[$iterm getNet] getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set cell [$driver getInst]
+        if {[dict exists $hidden $cell] || [[$cell getMaster] isSequential] || [string match TIE* [[$cell getMaster] getName]]} continue
+        set inside [expr {[llength [[$driver getNet] getBTerms]] == 0}]
+        foreach load [[$driver getNet] getITerms] {
+          if {[$load isInputSignal] && ![dict exists $hidden [$load getInst]]} { set inside 0 }
+        }
+        if {$inside} {
+          dict set hidden $cell $through
+          set grown 1
+        }
+      }
+    }
+  }
+}
+set untested {}
+dict for {inst through} $hidden {
+  set pins [lmap iterm [$inst getITerms] {
+    expr {[[$iterm getMTerm] getSigType] in {POWER GROUND} ? [continue] : [[$iterm getMTerm] getName]}
+  }]
+  set flop [expr {$through eq [$inst getName]}]
+  set reason [expr {$flop ? "spare flop in use, on no chain" : "observed only through $through"}]
+  lappend untested [list $through [expr {!$flop}] [$inst getName] \
+    "UNTESTED  [$inst getName]: [join [lsort $pins]] stuck-at 0 and 1 not scan-tested ($reason)"]
+}
+foreach entry [lsort -index 0 [lsort -integer -index 1 [lsort -index 2 $untested]]] {
+  say [lindex $entry 3]
+}
 finish
