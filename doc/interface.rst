@@ -179,7 +179,8 @@ Address  Name             Access Domain Reset   Description
                                                 and, from release 1.1, ``STALLS``; reads 0 without error
 0x104    ``SHIFT``        RW     core   0       bits 3:0: bucket shift, taken when a query opens
 0x108    ``STATUS``       RO     core   --      bit 0 query open; bit 1 sweep; bit 2 rebuild; bit 3
-                                                draining; bits 15:8 tag of the current or last query
+                                                draining; from release 2.1, bit 4 ``STALLS`` saturated;
+                                                bits 15:8 tag of the current or last query
 0x10C    ``QUERIES``      RO     core   0       queries whose drain has started
 0x110    ``POSTINGS``     RO     core   0       postings scored
 0x114    ``DROP_BEATS``   RO     core   0       beats taken and dropped outside a query or after its end
@@ -188,13 +189,14 @@ Address  Name             Access Domain Reset   Description
 0x120    ``REBUILDS``     RO     core   0       candidate list rebuilds started
 0x124    ``BANKS``        RO     core   8       the ``BANKS`` parameter
 0x128    ``STALLS``       RO     core   0       from release 1.1: cycles in which a posting beat waits
-                                                (``post_valid`` high, ``post_ready`` low)
+                                                (``post_valid`` high, ``post_ready`` low); from release
+                                                2.1 it holds at 0xFFFF_FFFF instead of wrapping
 ======== ================ ====== ====== ======= =========================================================
 
 The core registers take their reset values from ``rst_n``. ``BRIDGE`` bit 1 is cleared by ``apb_rst_n`` and by
-the next core access that succeeds. Counters are 32 bits wide and wrap. With eight banks every 14-bit ID is in
-range, so ``DROP_IDS`` stays 0. ``STATUS`` shows the state of one cycle before the read, and its tag is 0 until
-the first query after a core reset opens.
+the next core access that succeeds. Counters are 32 bits wide and wrap, except ``STALLS`` from release 2.1. With
+eight banks every 14-bit ID is in range, so ``DROP_IDS`` stays 0. ``STATUS`` shows the state of one cycle before
+the read, and its tag is 0 until the first query after a core reset opens.
 Reserved bits read 0 and ignore writes. An access to any other address (including 0x12C to 0x13C, and 0x128
 in release 1.0) ends with ``apb_pslverr`` high, reads 0 and has no effect. A write to a read-only register is
 ignored and ends without error.
@@ -203,6 +205,12 @@ ignored and ends without error.
 ``post_ready`` is low, whatever the reason for the wait (see Postings). Edges in a core reset, up to and
 including the edge at which the reset ends, are not counted. A counted edge is added at the next rising edge of
 ``clk``, so the count lags the port by one cycle.
+
+In release 2.0 ``STALLS`` wraps like the other counters, so a posting input that is held off for 2^32 cycles
+(about 4 s) reads as a small count, and ``STATUS`` bit 4 is reserved and reads 0. Release 2.1 is release 2.0
+with the metal-only change ECO 2. In it ``STALLS`` stops at 0xFFFF_FFFF, and ``STATUS`` bit 4 reads 1 while the
+count is there. A write of 1 to ``CONTROL`` bit 0 or a core reset clears the count and bit 4, and a clear wins
+over a counted edge at the same rising edge of ``clk``. An APB reset alone leaves both as they were.
 
 Ring
 ----

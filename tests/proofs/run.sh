@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# Mutant equivalence proofs
+# Formal proofs
 # Usage: tests/proofs/run.sh [WORK_DIR] [PROOF...]
-# PROOF is slot_write, rebuild_pass or rebuild_start; all run when none is named. Each
-# proof has a control, a change that does alter what the proof covers, which must fail.
+# PROOF is slot_write, rebuild_pass, rebuild_start or stalls_saturation; all run when none
+# is named. Each proof has a control, a change that does alter what the proof covers, which
+# must fail. stalls_saturation reads the ECO 2 RTL from ECO2_RTL (make eco2-sources).
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -13,6 +14,10 @@ timeout=${PROOF_TIMEOUT:-3600}
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
 root=$PWD
+rtl_dir=$root/rtl
+engines="smtbmc z3
+abc pdr"
+slang_options=""
 
 for tool in yosys sby perl; do
   if ! command -v "$tool" >/dev/null; then
@@ -46,7 +51,8 @@ make_variant() {
 # Run one sby task and compare its verdict with the expected one
 # Arguments: name, expected verdict, top module, RTL modules, proof files, extra script
 # lines, and optionally the RTL module to vary with its old and new text and a new name.
-# A variant with a new name is read beside the original, else in its place.
+# A variant with a new name is read beside the original, else in its place. rtl_dir,
+# engines and slang_options can be set for one call.
 run_case() {
   local name=$1 expected=$2 top=$3 modules=$4 proof_files=$5 extra=$6
   local vary=${7:-} from=${8:-} to=${9:-} rename=${10:-}
@@ -54,8 +60,8 @@ run_case() {
 
   if [ -n "$vary" ]; then
     variant=$work/$name.${rename:-$vary}.sv
-    if ! make_variant "rtl/$vary.sv" "$variant" "$from" "$to" "$rename"; then
-      echo "proofs: $name, the text to change is not in rtl/$vary.sv exactly once"
+    if ! make_variant "$rtl_dir/$vary.sv" "$variant" "$from" "$to" "$rename"; then
+      echo "proofs: $name, the text to change is not in $rtl_dir/$vary.sv exactly once"
       failed=$((failed + 1))
       return
     fi
@@ -64,7 +70,7 @@ run_case() {
     if [ "$module" = "$vary" ] && [ -z "$rename" ]; then
       files+="$module.sv $variant"$'\n'
     else
-      files+="$root/rtl/$module.sv"$'\n'
+      files+="$rtl_dir/$module.sv"$'\n'
     fi
     reads+=" $module.sv"
   done
@@ -90,12 +96,11 @@ depth 2
 timeout $timeout
 
 [engines]
-smtbmc z3
-abc pdr
+$engines
 
 [script]
 $(for file in $proof_files; do case $file in *.v) echo "read_verilog -sv $file" ;; esac; done)
-read_slang --top $top --ignore-timing$reads
+read_slang --top $top --ignore-timing${slang_options:+ $slang_options}$reads
 chformal -remove t:\$check a:src=*$top.sv* %d
 hierarchy -top $top
 $extra
@@ -155,6 +160,32 @@ cutpoint w:u_dut.u_input.rebuild_index w:u_dut.u_query.q_tag w:u_dut.u_query.swe
   run_case rebuild_start PASS rebuild_check "$rtl_names" "macro_boxes.v rebuild_check.sv" "$cuts"
   run_case rebuild_start_control FAIL rebuild_check "$rtl_names" "macro_boxes.v rebuild_check.sv" "$cuts" \
     query_control "          if (end_event) begin" "          if (pi_end) begin"
+fi
+
+# STALLS saturation after ECO 2
+# The count must never fall without a reset or a clear, so it must hold at 0xFFFF_FFFF.
+# The proof also shows that the flag matches the count and that STATUS bit 4 reads the
+# flag. The control is the release 2.0 bridge, whose count wraps, without the flag checks.
+# Two more controls cover the flag checks: the flag set one count late, and bit 4 left at 0.
+if wanted stalls_saturation; then
+  eco2_rtl=${ECO2_RTL:-build/saat_slice_eco2/src/rtl}
+  if [ -f "$eco2_rtl/reg_bridge.sv" ]; then
+    eco2_rtl=$(cd "$eco2_rtl" && pwd)
+    bridge_modules="saat_pkg sync_cell reg_bridge"
+    rtl_dir=$eco2_rtl engines="smtbmc z3" slang_options="-D STALLS_FLAG" \
+      run_case stalls_saturation PASS stalls_saturation "$bridge_modules" stalls_saturation.sv ""
+    engines="smtbmc z3" \
+      run_case stalls_saturation_control FAIL stalls_saturation "$bridge_modules" stalls_saturation.sv ""
+    rtl_dir=$eco2_rtl engines="smtbmc z3" slang_options="-D STALLS_FLAG" \
+      run_case stalls_saturation_flag_control FAIL stalls_saturation "$bridge_modules" stalls_saturation.sv "" \
+      reg_bridge "stalls == 32'hFFFF_FFFE" "stalls == 32'hFFFF_FFFF"
+    rtl_dir=$eco2_rtl engines="smtbmc z3" slang_options="-D STALLS_FLAG" \
+      run_case stalls_saturation_status_control FAIL stalls_saturation "$bridge_modules" stalls_saturation.sv "" \
+      reg_bridge "3'b0, stalls_full," "4'b0,"
+  else
+    echo "proofs: stalls_saturation, $eco2_rtl/reg_bridge.sv is missing, run make eco2-sources"
+    failed=$((failed + 1))
+  fi
 fi
 
 echo "proofs: $passed passed, $failed failed"
