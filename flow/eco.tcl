@@ -25,6 +25,7 @@ if {[info exists ::env(ECO_REPAIR)]} {
   }
 }
 set repair [expr {$repair_mode ne "none"}]
+set keep_fill [expr {[info exists ::env(ECO_KEEP_FILL)] && $::env(ECO_KEEP_FILL)}]
 set extract [expr {$repair_mode eq "extracted"}]
 proc read_names {variable} {
   if {![info exists ::env($variable)]} { return {} }
@@ -256,14 +257,17 @@ proc snapshot {} {
 }
 
 # Open the round
-remove_fillers
+# A metal-only change keeps every cell and the fill where they are.
+if {!$keep_fill} {
+  remove_fillers
+}
 foreach name $patch_nets {
   if {[$block findNet $name] eq "NULL"} {
     fail "eco: patch net $name is not in $input"
   }
 }
 lassign [snapshot] cells_before nets_before
-progress "fillers removed, round opened"
+progress "round opened"
 
 # Hold the cells that repair may not change
 # On the extraction, every cell outside the scope keeps its master and
@@ -411,25 +415,29 @@ foreach inst $movable {
     if {$net ne "NULL"} { dict set free_nets [$net getName] 1 }
   }
 }
-progress "[eco_held_wiring $block $free_nets] shapes of held wiring read"
-if {[catch {eco_legalize $block $movable} placed_again]} {
-  if {[llength $patch_nets]} {
-    fail "eco: $placed_again"
+if {!$keep_fill} {
+  progress "[eco_held_wiring $block $free_nets] shapes of held wiring read"
+  if {[catch {eco_legalize $block $movable} placed_again]} {
+    if {[llength $patch_nets]} {
+      fail "eco: $placed_again"
+    }
+    progress "legalization between locked cells failed ($placed_again), legalizing every cell"
+    detailed_placement
+  } else {
+    progress "$placed_again cells placed again for V1 landings"
   }
-  progress "legalization between locked cells failed ($placed_again), legalizing every cell"
-  detailed_placement
-} else {
-  progress "$placed_again cells placed again for V1 landings"
+  check_placement -verbose
+  set unplaced 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} { incr unplaced }
+  }
+  if {$unplaced} {
+    fail "eco: $unplaced cells unplaced after legalization"
+  }
 }
-check_placement -verbose
-set unplaced 0
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] in {NONE UNPLACED}} { incr unplaced }
+if {!$keep_fill} {
+  progress "new and resized cells legalized"
 }
-if {$unplaced} {
-  fail "eco: $unplaced cells unplaced after legalization"
-}
-progress "new and resized cells legalized"
 report_slack repaired
 
 # Collect the nets whose pins changed or moved
@@ -487,14 +495,16 @@ progress "global route done"
 # The decap cells carry M1 obstructions, so the router must see them. The
 # fill comes out as it was in every row that no changed cell touches.
 array set vt_tag {LVT L RVT R SLVT SL}
-set fillers {}
-foreach vt $::platform_vt_list {
-  foreach pattern {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${pattern}_ASAP7_75t_$vt_tag($vt)
+if {!$keep_fill} {
+  set fillers {}
+  foreach vt $::platform_vt_list {
+    foreach pattern {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fillers ${pattern}_ASAP7_75t_$vt_tag($vt)
+    }
   }
+  filler_placement $fillers
+  check_placement -verbose
 }
-filler_placement $fillers
-check_placement -verbose
 connect_supplies
 progress "rows filled"
 
