@@ -505,14 +505,17 @@ ci:
 clean-run:
 	rm -rf $(RUN_DIR)
 
-# Stage checksums of the build
+# Stage checksums of the build and of ECO 2
 # Two clean builds of one commit must list the same sums.
 STAGE_FILES := 1_synth.v 2_floorplan.odb 3_pdn.odb 4_place.odb 5_scan.odb 6_cts.odb 7_global_route.odb \
   8_route.odb 8_eco.odb 9_final.odb 9_final.def 9_final.v 9_final_ss.spef 9_final_ff.spef 9_final.gds
+ECO2_STAGE_FILES := 1_synth.v eco2_patched.odb eco2_patched.v 8_eco2.odb 9_final.odb 9_final.def 9_final.v \
+  9_final_ss.spef 9_final_ff.spef 9_final.gds
 .PHONY: checksums
 checksums:
 	@mkdir -p $(RUN_DIR)/reports
 	scripts/stage_checksums.sh $(RUN_DIR) $(STAGE_FILES) > $(RUN_DIR)/reports/checksums.txt
+	scripts/stage_checksums.sh $(ECO2_DIR) $(ECO2_STAGE_FILES) | sed 's#  #  $(ECO2)/#' >> $(RUN_DIR)/reports/checksums.txt
 	cat $(RUN_DIR)/reports/checksums.txt
 
 # Metal-only ECO 2 sources
@@ -691,7 +694,8 @@ eco2-spares-case:
 # database, and the abstract must equal release 2.0's in size and pins.
 ECO2_CHECKS := eco2-scan-check eco2-scan-sim eco2-spare-check eco2-spare-coverage eco2-wires eco2-xstate \
   eco2-xstate-final eco2-views eco2-lef eco2-clock-report eco2-rc-correlation eco2-slvt eco2-proof \
-  eco2-saturation
+  eco2-saturation eco2-clock-sinks eco2-patch-bad eco2-spare-check-bad eco2-scan-check-bad \
+  eco2-spare-coverage-bad eco2-clock-sinks-bad eco2-faults
 .PHONY: eco2-scan-sim eco2-wires eco2-xstate eco2-xstate-final eco2-views eco2-lef eco2-clock-report \
   eco2-rc-correlation eco2-slvt eco2-stage-margin
 eco2-scan-sim eco2-views eco2-clock-report eco2-rc-correlation eco2-slvt: eco2-final
@@ -763,3 +767,18 @@ eco2-patch-bad: $(ECO2_DIR)/eco2_patched.odb
 	  > $(ECO2_BAD_DIR)/cec.log
 	grep -q 'NETLIST_CEC: FAIL' $(ECO2_BAD_DIR)/cec.log
 	rm -f $(ECO2_BAD_DIR)/patched.odb
+
+# Clock of the flag flop and the bridge registers, traced to the clk port
+.PHONY: eco2-clock-sinks eco2-clock-sinks-bad
+eco2-clock-sinks: $(ECO2_ODB) $(ECO2_USED)
+	@mkdir -p $(ECO2_DIR)/logs $(ECO2_DIR)/reports
+	CHECK_ODB=$(ECO2_ODB) CHECK_USED=$(ECO2_USED) CHECK_REPORT=$(ECO2_DIR)/reports/clock_sinks.txt \
+	  $(OPENROAD) -log $(ECO2_DIR)/logs/check_clock_sinks.log scripts/check_clock_sinks.tcl
+
+# The check is seen to fail on a used list whose flop is a ring_clk register
+eco2-clock-sinks-bad: $(ECO2_ODB)
+	@mkdir -p $(ECO2_DIR)/logs $(ECO2_DIR)/reports
+	! CHECK_ODB=$(ECO2_ODB) CHECK_USED=tests/cases/eco2/used_ring_flop.txt \
+	  CHECK_REPORT=$(ECO2_DIR)/reports/clock_sinks_bad.txt \
+	  $(OPENROAD) -log $(ECO2_DIR)/logs/check_clock_sinks_bad.log scripts/check_clock_sinks.tcl
+	grep -q "^FAIL  ungated_clk: .* reaches 'ring_clk'" $(ECO2_DIR)/reports/clock_sinks_bad.txt
