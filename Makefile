@@ -782,3 +782,25 @@ eco2-clock-sinks-bad: $(ECO2_ODB)
 	  CHECK_REPORT=$(ECO2_DIR)/reports/clock_sinks_bad.txt \
 	  $(OPENROAD) -log $(ECO2_DIR)/logs/check_clock_sinks_bad.log scripts/check_clock_sinks.tcl
 	grep -q "^FAIL  ungated_clk: .* reaches 'ring_clk'" $(ECO2_DIR)/reports/clock_sinks_bad.txt
+
+# The layer RC check is seen to fail by name on one net whose stored global
+# route misses its driver, and on one net without any stored global route
+.PHONY: rc-correlation-cut-route
+rc-correlation-cut-route: $(RC_ODB) $(RC_SPEF)
+	@mkdir -p $(LOG_DIR) $(RUN_DIR)/reports
+	CASE_INPUT=$(RC_ODB) CASE_OUTPUT=$(RUN_DIR)/rc_cut_route.odb CASE_NET=$(RUN_DIR)/reports/rc_cut_route_net.txt \
+	  $(OPENROAD) -log $(LOG_DIR)/rc_cut_route.log tests/cases/rc/drop_guides.tcl
+	! RC_ODB=$(RUN_DIR)/rc_cut_route.odb RC_SPEF=$(RC_SPEF) RC_LAYER_RC=$(RC_LAYER_RC) \
+	  RC_REPORT=$(RUN_DIR)/reports/rc_correlation_cut_route.txt \
+	  $(OPENROAD) -log $(LOG_DIR)/rc_correlation_cut_route.log scripts/check_rc_correlation.tcl
+	grep -q '^nets not compared: *1 (listed below)$$' $(RUN_DIR)/reports/rc_correlation_cut_route.txt
+	grep -qxF "  $$(cat $(RUN_DIR)/reports/rc_cut_route_net.txt): estimated driver is not in the resistor network" \
+	  $(RUN_DIR)/reports/rc_correlation_cut_route.txt
+	CASE_INPUT=$(RC_ODB) CASE_OUTPUT=$(RUN_DIR)/rc_cut_route.odb CASE_NET=$(RUN_DIR)/reports/rc_no_route_net.txt \
+	  CASE_FAULT=all $(OPENROAD) -log $(LOG_DIR)/rc_no_route.log tests/cases/rc/drop_guides.tcl
+	! RC_ODB=$(RUN_DIR)/rc_cut_route.odb RC_SPEF=$(RC_SPEF) RC_LAYER_RC=$(RC_LAYER_RC) \
+	  RC_REPORT=$(RUN_DIR)/reports/rc_correlation_no_route.txt \
+	  $(OPENROAD) -log $(LOG_DIR)/rc_correlation_no_route.log scripts/check_rc_correlation.tcl
+	grep -qF "  1 routed nets have no stored global route, so no net can be compared ($$(cat $(RUN_DIR)/reports/rc_no_route_net.txt))" \
+	  $(RUN_DIR)/reports/rc_correlation_no_route.txt
+	rm -f $(RUN_DIR)/rc_cut_route.odb

@@ -191,6 +191,12 @@ they time the ``func`` mode only. Use them at the integrating level for function
 your own drivers on the block's inputs, because the models leave out the SDC's driving cells. The clock
 insertion delay is inside the models' arcs.
 
+``saat_slice_ss.spef`` and ``saat_slice_ff.spef`` come from one extraction. The kit has one RC rule set
+(``rcx_patterns.rules``), so the final stage extracts the layout once and writes it under both names. The two
+files of run r19 differ only in their ``*DATE`` line (the rest of each file has the same SHA-256), and so do
+those of r16. Hold at FF was therefore timed with the RC of setup at SS, and ``saat_slice_ff.lib`` was written
+from the same parasitics as ``saat_slice_ss.lib``, with the FF Liberty.
+
 For the ``shift`` mode, and whenever you need the block's own paths, time the netlist with the SPEF of the
 corner and the mode's SDC from the views folder, reading the kit's Liberty and the fakeram Liberty of that
 corner. These SDC files name a register clock pin as the reference of each port budget, so they belong with

@@ -123,8 +123,10 @@ checks three things:
   net longer than 20 um. The pre-route side is ``estimate_parasitics
   -global_routing`` on the global-route guides stored in the database, which
   are the routes the flow repaired timing on, times the file's wire delay
-  factor. The routed side is the extracted SPEF as written, which is what
-  sign-off times. Load pin capacitance from the SS Liberty is added on both
+  factor. ``pin_access`` runs before the guides are loaded, as it does in
+  the global-route stage (see Pins of the global-route estimate below). The
+  routed side is the extracted SPEF as written, which is what sign-off
+  times. Load pin capacitance from the SS Liberty is added on both
   sides and coupling capacitance is grounded. The limits apply to the
   largest driver-to-load delay of each net: the median of the absolute
   relative error must be within 5% and its 95th percentile within 15%.
@@ -139,13 +141,64 @@ tree synthesis). It also breaks the gated figures down by fanout and by
 fanout bound. Note that a global_route on a routed database routes no net,
 so the check always uses the stored guides.
 
-The check fails when any limit is exceeded, when no net can be compared,
-when a net cannot be compared (missing from any SPEF, several drivers, a
-load not connected, node capacitance of the extraction not adding up to the
-net's total), when its own extraction differs from the SPEF, when the
-database has no global routes, or when a file cannot be read or parsed. The
-estimates are written next to the report as ``<report>_global_route.spef``
-and ``<report>_placement.spef``.
+The report gives the number of routed signal nets over 20 um, how many of
+them were compared and how many were not. Every net that cannot be compared
+(missing from any SPEF, several drivers, a load or the driver outside the
+resistor network, node capacitance of the extraction not adding up to the
+net's total) is named in the report with its reason and fails the check, so
+no net drops out of the count unseen. The check also fails when any limit is
+exceeded, when no net can be compared, when its own extraction differs from
+the SPEF, when a routed net has no stored global route (the router then
+loads none at all, and the report names the net), or when a file cannot be
+read or parsed. The estimates are written next to the report as
+``<report>_global_route.spef`` and ``<report>_placement.spef``.
+
+Pins of the global-route estimate
+---------------------------------
+
+The estimate joins each pin to the route node of one gcell. When the
+database holds pin access points, the global router takes the gcell of the
+pin's access point, and otherwise the gcell of the pin's shape. The
+global-route stage runs ``pin_access`` before it routes, so the stored routes
+end in the access-point gcells. Its database is written with the access
+points cleared, the detailed router stores its own in ``8_route.odb``, and
+from run r15 on the ECO stage clears them again after it legalizes its cells
+(``eco_legalize`` in ``flow/eco_sites.tcl``), so ``8_eco.odb`` and
+``9_final.odb`` hold none. A pin whose shape crosses a gcell edge can then
+fall in a gcell that its route does not reach. The estimate warns and leaves
+the pin out of the network, and before the fix the check dropped the net.
+The check's report on run r19's final database showed it as follows::
+
+  routed signal nets over 20.0 um:    3381 (61944 shorter nets left out)
+  _000001_: estimated load _056895_:A is not connected to the driver
+  _000005_: estimated driver is not in the resistor network
+  3473 nets could not be compared
+
+and its log as ``[WARNING EST-0026] Missing route to pin wire11666/A in net
+_001481_``, 1,000 times until the message limit stopped it. The estimate step of the check, run alone on the
+databases of r19 with one step changed at a time, gave the following.
+
+=========================  ====================  =========================  ==============
+Database of run r19        Access points held    Estimate step              Nets left out
+=========================  ====================  =========================  ==============
+``7_global_route.odb``     none                  as before the fix          3,473
+``7_global_route.odb``     none                  ``pin_access`` first       0
+``8_route.odb``            detailed router's     as before the fix          0
+``8_eco.odb``              none                  as before the fix          3,473
+``9_final.odb``            none                  as before the fix          3,473
+``9_final.odb``            none                  ``pin_access`` after the   3,473
+                                                 routes are loaded
+``9_final.odb``            none                  ``pin_access`` first       0
+=========================  ====================  =========================  ==============
+
+Each of the 6,854 routed signal nets over 20 um was counted. The same step
+gives 0 nets on ``8_route.odb`` of run r15 and 3,344 on its ``9_final.odb``
+(the file that r16 rebuilt unchanged). In run r14 the ECO stage did not clear
+the access points, so its final database kept the detailed router's, and the
+check compared all 6,834 nets of that layout without a warning. Note that
+``pin_access`` must run before the routes are loaded, because it moves no
+pin that the router has already placed. It takes about 5.5 minutes on this
+block with 4 threads.
 
 Results on the routed layout of run r10
 ---------------------------------------
@@ -208,6 +261,61 @@ detailed routes, does not (+8.2%), and M7's capacitance rests on 23 to 26
 straight segments, whose coupling differs from layout to layout. The delay
 error stays where the three attempts left it.
 
+Every net of run r19
+--------------------
+
+The check with ``pin_access`` ran on the final database and SS SPEF of run
+r19 (``9_final.odb`` and ``9_final_ss.spef``) with the flow's file, fitted to
+r11. It compared all 6,854 routed signal nets over 20 um, with 59,987
+driver-load pairs, and left none out. The first column gives the check's
+report on the same database before the fix, when 3,473 nets were left out.
+
+==============================  ==============  ==============  ======
+Result                          3,381 nets      6,854 nets      Limit
+==============================  ==============  ==============  ======
+Per net, median error           21.2%           21.5%           5%
+Per net, 95th percentile        47.0%           45.3%           15%
+Per net, median signed error    -19.7%          -20.0%
+Per pair, median error          21.6%           22.5%
+Per pair, 95th percentile       48.0%           50.8%
+Driver-load pairs               13,953          59,987
+Wire delay factor measured      1.1131          1.0636
+==============================  ==============  ==============  ======
+
+The layer lines of the report on all nets:
+
+=====  ===========  ===========  ===============  ==========  ======
+Layer  Wire R       C            Routed R         Wire (um)   Result
+=====  ===========  ===========  ===============  ==========  ======
+M2     +0.1%        -0.7%        +7.1% (-10.7%)   90,917      fails
+M3     -0.2%        +0.1%        +0.8% (-6.0%)    166,751     passes
+M4     +0.1%        -1.0%        -0.7% (-1.8%)    119,264     passes
+M5     +0.0%        -0.1%        -0.4% (+0.2%)    44,401      passes
+M6     +0.0%        -0.3%        +0.8% (-1.0%)    100,610     passes
+M7     -0.0%        -17.0%       -5.3% (-2.7%)    772         fails
+=====  ===========  ===========  ===============  ==========  ======
+
+Each figure is the file's value against the extraction. The routed R column
+is the estimate's resistance per um of detailed route, with the figure on
+the 3,381 nets in parentheses. Wire R and C come from the fit over every
+routed net and did not move. The routed R moved with the estimate's
+resistance, which had lost the resistor of every pin left out.
+
+The figures on all nets are close to those on the subset. The 3,381 nets of
+the subset give 21.2% and 47.2% with the new estimate (2,863 of them have the
+same largest delay as before), and the 3,473 nets that the fix adds give
+21.7% and 43.1%. A net with more pins has more chances of one across a
+gcell edge, so the added nets are mostly large ones: 1,655 of them have more
+than 10 loads, against 361 in the subset. Over all 6,854 nets those with more
+than 10 loads give 42.7% at the 95th percentile and single-load nets 51.3%,
+so the added nets lower the 95th percentile by 1.7 points, and their many
+pairs raise the per-pair figures. The measured wire delay factor is a median
+over the compared nets. It fell from 1.1131 to 1.0636 as the share of
+single-load nets fell from 45% to 34%, because the coupling split changes
+their delay most (a median signed error of -22.2% against the extraction and
+-4.6% against the split, by the report's fanout table). None of the misses
+changed, and the ``layer_rc`` row of ``signoff/pending`` gives these figures.
+
 Summary of the attempts
 -----------------------
 
@@ -225,8 +333,7 @@ Each cell gives the per-net median and 95th percentile of the delay error.
 The second attempt was measured but is not applied by the flow, and the third
 was modelled on r10 and tried at placement only, for the reasons given above
 and below. The flow runs on the per-layer fit, refitted on r11, which gives
-21.3% and 44.9% on r12. The ``layer_rc`` row of ``signoff/pending`` stays
-with that figure.
+21.3% and 44.9% on r12 and 21.5% and 45.3% on every net of r19.
 
 Fanout bound
 ------------
@@ -307,5 +414,14 @@ on the final database with ``flow/layer_rc_fitted.tcl`` and writes
 ``reports/rc_correlation.txt``, and ``make signoff`` runs it after sign-off.
 ``make rc-correlation-bad`` runs it on a file with M4's capacitance 20% high
 (``tests/cases/rc/layer_rc_m4_c_high.tcl``) and expects it to fail on M4.
-The fit and the check take about 2 minutes each, with one thread and up to
-5 GB of memory.
+``make rc-correlation-cut-route`` runs it twice on copies of the final
+database made by ``tests/cases/rc/drop_guides.tcl``, one with the guides
+around one net's driver removed and one with all of that net's guides
+removed, and expects it to fail and name that net both times.
+
+The fit takes about 2 minutes with one thread. The check takes about
+8 minutes with 4 threads, of which ``pin_access`` takes 5.5, and up to 6 GB
+of memory. Note that the fit does not run ``pin_access``. A refit on a final
+database from run r15 on, which holds no access points, would read the
+resistance of the pins that its estimate leaves out as route overhead. The
+flow's file was fitted on r11, before that change.

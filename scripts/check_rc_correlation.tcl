@@ -3,8 +3,16 @@
 set ::layer_rc_procedures_only 1
 source [file join [file dirname [info script]] fit_layer_rc.tcl]
 
+# Stop, with the reason in the report as well when its name is known
 proc fail {message} {
   puts stderr "check_rc_correlation: FAIL: $message"
+  if {[info exists ::report_file]} {
+    catch {
+      set out [open $::report_file w]
+      puts $out "Layer RC correlation\n\nResult: FAIL\n  $message"
+      close $out
+    }
+  }
   exit 1
 }
 
@@ -48,10 +56,32 @@ if {abs([sta::unit_scale resistance] / 1e3 - 1) > 1e-6 || abs([sta::unit_scale c
 # A routed database keeps the guides of the global-route stage, on which the
 # flow repaired timing, and estimate_parasitics loads them. A new global_route
 # would route no net here, since every net already has a detailed route.
+set_routing_layers -signal [join $::platform_signal_layers -] -clock [join $::platform_clock_layers -]
+
+# Name the routed nets without a stored global route
+# The router loads no stored route at all while one routed net has none.
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" && ![llength [$net getGuides]]} {
+    lappend unguided [string map {\\ {}} [$net getName]]
+  }
+}
+if {[llength $unguided]} {
+  fail "[llength $unguided] routed nets have no stored global route, so no net can be compared\
+    ([join [lrange $unguided 0 9] {, }][expr {[llength $unguided] > 10 ? ", ..." : ""}])"
+}
+
+# Find the pin access points before the routes are loaded
+# The global-route stage ran pin_access, so its routes end in the gcell of each
+# pin's access point. The ECO stage writes its database without access points,
+# and the estimate then takes the gcell of the pin's shape, which the route
+# misses when the pin crosses a gcell edge (3,473 nets of run r19 lost a load
+# or their driver). pin_access after the routes are loaded moves no pin.
+puts "check_rc_correlation: pin_access"
+pin_access
 if {![grt::have_routes]} {
   fail "the database has no global routes"
 }
-set_routing_layers -signal [join $::platform_signal_layers -] -clock [join $::platform_clock_layers -]
 puts "check_rc_correlation: layer RC from $layer_rc_file"
 source $layer_rc_file
 set factor [read_wire_delay_factor $layer_rc_file]
@@ -134,7 +164,9 @@ lassign [load_pin_caps $block] pin_caps no_liberty
 lassign [long_signal_nets $block $min_length_um] selected short_count
 
 # Compute the Elmore delays of every side
-# Each side is a dict of net to a dict of load pin to delay.
+# Each side is a dict of net to a dict of load pin to delay. A net that cannot
+# be compared goes to problems with its reason and fails the check.
+set selected_count [expr {[llength $selected] / 2}]
 set problems {}
 set loop_count 0
 set sides {extracted {} split {} estimated {} placed {}}
@@ -147,12 +179,12 @@ foreach {name length} $selected {
   set results {}
   foreach {side source split check} {extracted extracted 0 1 split extracted 1 1 estimated estimated 0 0 placed placed 0 1} {
     if {![dict exists [set $source] $name]} {
-      lappend problems "$name: not in the $source SPEF"
+      dict lappend problems $name "not in the $source SPEF"
       break
     }
     set outcome [elmore_delays [dict get [set $source] $name] $pin_caps $split $check]
     if {[lindex $outcome 0] ne "ok"} {
-      lappend problems "$name: $side [lindex $outcome 1]"
+      dict lappend problems $name "$side [lindex $outcome 1]"
       break
     }
     lappend results $side [lindex $outcome 1]
@@ -165,7 +197,7 @@ foreach {name length} $selected {
     dict set sides $side $name $delays
   }
 }
-puts "check_rc_correlation: [dict size [dict get $sides extracted]] nets compared"
+puts "check_rc_correlation: delays of [dict size [dict get $sides extracted]] of $selected_count nets computed"
 
 # Compare the wire delay factor with this extraction's
 if {[dict size [dict get $sides extracted]] > 0} {
@@ -189,20 +221,26 @@ foreach side {estimated placed} {
 
 # Compare one estimate with one reference
 # Returns the relative errors of every driver-load pair and of every net's
-# largest delay, the latter as {error net fanout reference estimate}.
+# largest delay, the latter as {error net fanout reference estimate}. A net
+# with a load missing from the estimate or without any extracted delay gives
+# no row, and its name and reason go to missing.
 proc compare_delays {reference estimate} {
   set pair_errors {}
   set net_rows {}
   set zero 0
   set missing {}
   dict for {name loads} $reference {
+    set absent [lmap load [dict keys $loads] {
+      expr {[dict exists $estimate $name $load] ? [continue] : $load}
+    }]
+    if {[llength $absent]} {
+      lappend missing $name "load [lindex $absent 0] not in the estimate"
+      continue
+    }
     set largest_reference 0.0
     set largest_estimate 0.0
+    set errors {}
     dict for {load value} $loads {
-      if {![dict exists $estimate $name $load]} {
-        lappend missing "$name: load $load not in the estimate"
-        continue
-      }
       set guess [dict get $estimate $name $load]
       set largest_reference [expr {max($largest_reference, $value)}]
       set largest_estimate [expr {max($largest_estimate, $guess)}]
@@ -210,12 +248,15 @@ proc compare_delays {reference estimate} {
         incr zero
         continue
       }
-      lappend pair_errors [expr {($guess - $value) / $value}]
+      lappend errors [expr {($guess - $value) / $value}]
     }
-    if {$largest_reference > 0.0} {
-      lappend net_rows [list [expr {($largest_estimate - $largest_reference) / $largest_reference}] \
-        $name [dict size $loads] $largest_reference $largest_estimate]
+    if {$largest_reference <= 0.0} {
+      lappend missing $name "no extracted delay to any load"
+      continue
     }
+    lappend pair_errors {*}$errors
+    lappend net_rows [list [expr {($largest_estimate - $largest_reference) / $largest_reference}] \
+      $name [dict size $loads] $largest_reference $largest_estimate]
   }
   return [dict create pairs $pair_errors nets $net_rows zero $zero missing $missing]
 }
@@ -255,12 +296,13 @@ foreach {key estimate reference label} $comparisons {
   lappend result_lines [format "%-31s %7.1f%% %7.1f%% %+7.1f%% %8.1f%% %7.1f%% %+7.1f%%" $label \
     {*}[lmap value $figures($key) {expr {100 * $value}}]]
 }
-foreach problem [dict get $compared(gate) missing] {
-  lappend problems $problem
+foreach {name reason} [dict get $compared(gate) missing] {
+  dict lappend problems $name "global route $reason"
 }
 set pair_count [llength [dict get $compared(gate) pairs]]
 set net_count [llength [dict get $compared(gate) nets]]
-puts "check_rc_correlation: $net_count nets and $pair_count driver-load pairs compared"
+set not_compared [dict size $problems]
+puts "check_rc_correlation: $net_count of $selected_count nets and $pair_count driver-load pairs compared"
 
 # Break the gated comparison down by fanout
 set fanout_lines {}
@@ -320,9 +362,16 @@ foreach bound {8 10 12 16} {
 }
 
 # Apply the limits to the largest delay of each net
+# Every selected net is either compared or named as not compared.
 lassign $figures(gate) median_abs p95_abs median_signed
-if {[llength $problems]} {
-  lappend failures "[llength $problems] nets could not be compared"
+if {$not_compared} {
+  set first [lrange [dict keys $problems] 0 2]
+  lappend failures "$not_compared of $selected_count routed signal nets over $min_length_um um could not be compared\
+    ([join $first {, }][expr {$not_compared > 3 ? ", ..." : ""}])"
+}
+if {$net_count + $not_compared != $selected_count} {
+  lappend failures "[expr {$selected_count - $net_count - $not_compared}] routed signal nets over $min_length_um um neither\
+    compared nor named"
 }
 if {$net_count == 0} {
   lappend failures "no routed signal net over $min_length_um um could be compared"
@@ -342,7 +391,8 @@ puts $out ""
 puts $out "Database:        $::env(RC_ODB)"
 puts $out "Extracted SPEF:  $::env(RC_SPEF)"
 puts $out "Layer RC:        $layer_rc_file"
-puts $out "Estimates:       estimate_parasitics -global_routing on the stored global routes ($estimate_spef)"
+puts $out "Estimates:       estimate_parasitics -global_routing on the stored global routes, pins placed by pin_access"
+puts $out "                 ($estimate_spef)"
 puts $out "                 estimate_parasitics -placement ($placement_spef)"
 puts $out ""
 puts $out "Layer values against a fit to the extraction, R in kohm/um (limit [expr {round(100 * $layer_limit)}]%)"
@@ -358,7 +408,10 @@ foreach line $layer_lines {
 }
 puts $out ""
 puts $out "Elmore wire delay from the driver to the load pins, load pin capacitance included"
-puts $out "routed signal nets over $min_length_um um:    $net_count ($short_count shorter nets left out)"
+puts $out "routed signal nets over $min_length_um um:    $selected_count"
+puts $out "nets compared:                     $net_count"
+puts $out "nets not compared:                 $not_compared[expr {$not_compared ? { (listed below)} : { (none left out)}}]"
+puts $out "shorter routed signal nets:        $short_count"
 puts $out "driver-load pairs:                 $pair_count"
 puts $out "pairs with zero extracted delay:   [dict get $compared(gate) zero]"
 puts $out "loops cut in extracted networks:   $loop_count"
@@ -395,11 +448,11 @@ foreach row [lrange [lsort -real -decreasing -index 0 [lmap row [dict get $compa
   lassign $row error name fanout reference estimate
   puts $out [format "  %s %d %.3f %.3f %+.1f%%" $name $fanout $reference $estimate [expr {100 * ($estimate - $reference) / $reference}]]
 }
-if {[llength $problems]} {
+if {$not_compared} {
   puts $out ""
   puts $out "Nets not compared"
-  foreach problem [lrange $problems 0 49] {
-    puts $out "  $problem"
+  dict for {name reasons} $problems {
+    puts $out "  $name: [join $reasons {; }]"
   }
 }
 puts $out ""
