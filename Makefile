@@ -695,7 +695,7 @@ eco2-spares-case:
 ECO2_CHECKS := eco2-scan-check eco2-scan-sim eco2-spare-check eco2-spare-coverage eco2-wires eco2-xstate \
   eco2-xstate-final eco2-views eco2-lef eco2-clock-report eco2-rc-correlation eco2-slvt eco2-proof \
   eco2-saturation eco2-clock-sinks eco2-patch-bad eco2-spare-check-bad eco2-scan-check-bad \
-  eco2-spare-coverage-bad eco2-clock-sinks-bad eco2-faults
+  eco2-spare-coverage-bad eco2-clock-sinks-bad eco2-faults eco2-timing
 .PHONY: eco2-scan-sim eco2-wires eco2-xstate eco2-xstate-final eco2-views eco2-lef eco2-clock-report \
   eco2-rc-correlation eco2-slvt eco2-stage-margin
 eco2-scan-sim eco2-views eco2-clock-report eco2-rc-correlation eco2-slvt: eco2-final
@@ -804,3 +804,14 @@ rc-correlation-cut-route: $(RC_ODB) $(RC_SPEF)
 	grep -qF "  1 routed nets have no stored global route, so no net can be compared ($$(cat $(RUN_DIR)/reports/rc_no_route_net.txt))" \
 	  $(RUN_DIR)/reports/rc_correlation_no_route.txt
 	rm -f $(RUN_DIR)/rc_cut_route.odb
+
+# Setup at SS and hold at FF into ECO 2's endpoints, on release 2.0 and on the ECO
+.PHONY: eco2-timing
+eco2-timing: $(ECO2_ODB) $(ECO2_USED)
+	@mkdir -p $(ECO2_DIR)/logs $(ECO2_DIR)/reports
+	TIMING_ODB=$(ECO2_BASE)/9_final.odb TIMING_SPEF=$(ECO2_BASE)/9_final_ss.spef \
+	  TIMING_REPORT=$(ECO2_DIR)/reports/eco2_timing_before.txt \
+	  $(OPENROAD) -log $(ECO2_DIR)/logs/eco2_timing_before.log scripts/eco2_timing.tcl
+	TIMING_ODB=$(ECO2_ODB) TIMING_SPEF=$(ECO2_DIR)/9_final_ss.spef TIMING_USED=$(ECO2_USED) \
+	  TIMING_REPORT=$(ECO2_DIR)/reports/eco2_timing_after.txt \
+	  $(OPENROAD) -log $(ECO2_DIR)/logs/eco2_timing_after.log scripts/eco2_timing.tcl
