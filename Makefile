@@ -576,6 +576,7 @@ $(ECO2_DIR)/eco2_patched.odb: $(ECO2_DIR)/patch.sha $(ECO2_BASE)/9_final.odb $(E
 	@mkdir -p $(ECO2_DIR)/logs $(ECO2_DIR)/reports
 	python3 scripts/eco2_recipes.py eco/eco2_patch.txt --platform $(PLATFORM_DIR)/platform.tcl \
 	  | tee $(ECO2_DIR)/reports/eco2_recipes.txt
+	cp $(ECO2_BASE)/reports/scan_chains.txt $(ECO2_BASE)/reports/sync_flops.txt $(ECO2_DIR)/reports/
 	RUN_DIR=$(ECO2_DIR) ECO2_INPUT=$(ECO2_BASE)/9_final.odb ECO2_OUTPUT=$@ $(ECO2_FILES) \
 	  $(TIMED) -o $(ECO2_DIR)/logs/eco2_patch.time $(OPENROAD) -log $(ECO2_DIR)/logs/eco2_patch.log flow/eco2_patch.tcl
 	@mkdir -p $(ECO2_DIR)/cec
@@ -589,11 +590,11 @@ $(ECO2_DIR)/eco2_patched.odb: $(ECO2_DIR)/patch.sha $(ECO2_BASE)/9_final.odb $(E
 
 # Route the patch's nets with every other net held
 # No repair runs, so no cell changes. The fill stays, since no cell moves.
-$(ECO2_DIR)/route.sha: FORCE
+$(ECO2_DIR)/eco2_route.sha: FORCE
 	@$(STAMP) $@ "" flow/common.tcl flow/multi_corner.tcl flow/eco.tcl flow/eco_sites.tcl flow/eco_route.tcl \
 	  flow/layer_rc_fitted.tcl $(FUNC_SDC)
 
-$(ECO2_DIR)/8_eco2.odb: $(ECO2_DIR)/route.sha $(ECO2_DIR)/eco2_patched.odb
+$(ECO2_DIR)/8_eco2.odb: $(ECO2_DIR)/eco2_route.sha $(ECO2_DIR)/eco2_patched.odb
 	RUN_DIR=$(ECO2_DIR) ECO_INPUT=$(ECO2_DIR)/eco2_patched.odb ECO_OUTPUT=$@ ECO_TAG=eco2_route ECO_REPAIR=0 \
 	  ECO_KEEP_FILL=1 ECO_NETS=$(ECO2_DIR)/reports/eco2_nets.txt \
 	  $(TIMED) -o $(ECO2_DIR)/logs/8_eco2.time $(OPENROAD) -log $(ECO2_DIR)/logs/8_eco2.log flow/eco.tcl

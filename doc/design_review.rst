@@ -128,3 +128,68 @@ Second reading
      - Minimum core reset of 64 cycles, derived in the specification (Clocks, modes and resets), and the core
        ignores a request found raised when its reset ends until it has seen it fall.
      - ``test=review`` case 2-4; ``test=resets``
+
+Metal-only ECO 2
+----------------
+
+The plan for ECO 2 (release 2.1, ``STALLS`` saturating and ``STATUS`` bit 4) was read against release 2.0's
+final database and its spare list before the patch was written. Figures are from the development build r20 and
+the clean builds of release 2.1 (``runs/index.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A patch found by synthesizing the new RTL again and comparing it with release 2.0 maps the whole counter
+       and its read leg again (ECO 1 took 442 cells for one counter), in XOR, XNOR and MUX cells that the spares
+       do not hold, so cells would have to be added.
+     - serious
+     - The patch is written on release 2.0's final netlist (``eco/eco2_patch.txt``): it keeps the incrementer,
+       gates the event flop's functional loads, builds the compare and the flag from spares and joins the flag
+       into read data bit 4 behind the ``STATUS`` decode.
+     - Sign-off's ``equiv`` and ``frozen`` at ``saat_slice_eco2`` with cells added, removed, resized and moved
+       at 0; the patch's own equivalence check against the patched RTL's synthesis (``make eco2-patch``), seen
+       to fail on a compare that reads the wrong bit (``make eco2-patch-bad``)
+   * - E2
+     - In the netlists the counter is 32 scan flops with only an inverted output, so a deposit on the RTL
+       register does not exist and a force on an output net is lost at the next edge. The saturation checks
+       would then never reach the top.
+     - serious
+     - A testbench of its own (``tests/eco2/``) loads the counter: a deposit in RTL runs, and in netlist runs a
+       force of each counter flop's D pin for one edge with scan enable low, names from the netlist and
+       polarity from the outputs at a count of 0. It fails unless it reads the loaded value back.
+     - ``make eco2-saturation`` on the RTL, ``1_synth.v`` and ``9_final.v``; the planted fault with the load
+       skipped (``make eco2-faults``)
+   * - E3
+     - The groups beside the bridge hold one NAND3 and one NOR3 each, so a 32-bit compare takes about 30
+       two-input gates, and a compare in series with the 32-bit incrementer misses the 937 ps cycle at SS.
+     - serious
+     - ``stalls_full`` is a register of its own, so the compare feeds only its input. The patch was sized
+       against the placed spare list (36 gates and one flop in four groups). Gating the increment put two
+       spare gates ahead of a ripple carry that had 81.5 ps of slack, so the carry into bit 25 is taken past
+       the ripple from the carry into bit 12 by two more spares, and the old gate is left dead in place.
+     - The patch's placement-parasitic timing before routing (``reports/eco2_placed_timing.txt``) and sign-off's
+       setup at SS at ``saat_slice_eco2``
+   * - E4
+     - Cutting every tie of a spare that the patch uses leaves the flop's scan enable and scan input, and the
+       unused inputs of a gate used with fewer inputs, floating.
+     - medium
+     - Only the ties of pins that the patch joins are cut. Unused gate inputs stay on the group's tie-high net,
+       and the flop's SE and SI stay on its tie-low net. The recipe check reads the Liberty function with the
+       unjoined inputs at their tie values.
+     - ``make eco2-spare-check`` and its fault case with an opened input (``make eco2-spare-check-bad``);
+       sign-off's ``structure`` at ``saat_slice_eco2``
+   * - E5
+     - The scan check's ``spare_flops`` line requires every spare flop to be tied and unloaded, so it fails on
+       the flop that holds ``stalls_full``.
+     - medium
+     - The patch writes the list of spares that it uses. The spare check holds the database to the placed list
+       less those cells, and the scan check judges the used flop as a functional flop on no chain and lists its
+       fault sites and the cells seen only through it as not scan-tested.
+     - ``make eco2-scan-check`` and ``make eco2-scan-check-bad`` (an unused spare flop loaded)
