@@ -268,7 +268,10 @@ Flops, buffers and inverters have their inputs on the tie-low net, and the other
 Every output is unconnected. The gates, the tie cells and the tie nets are don't-touch. The 140 spare flops are
 on no scan chain, so the chain lengths in Scan do not count them.
 
-To use a spare gate, join its inputs and output to the logic in metal and cut its connections to the tie nets.
+To use a spare gate, join its inputs and output to the logic in metal and cut the tie connections of the pins
+that you join only. Leave a gate's unused inputs on the tie-high net and a flop's ``SE`` and ``SI`` on the
+tie-low net, so that no input floats. A gate used with fewer inputs than it has then gives the smaller function
+(an AOI21 with ``A2`` high is a NOR2 of ``A1`` and ``B``).
 Each spare flop's ``CLK`` is a sink of the ungated ``clk`` tree. When the logic that a spare flop joins runs
 behind a clock gate, or on ``ring_clk`` or ``apb_clk``, move its clock pin in metal to the nearest leaf net of
 that logic's own clock source, behind the same port or clock gate. Do not take the nearest leaf of just any
@@ -278,6 +281,15 @@ Leave the placement and every base layer as built. The change's frozen table in 
 pins, pin order, outline, placement, clock tree and base layers, with an exception only for each moved clock
 sink. Before you plan a change on the spares, note that they would carry only 98 of the 442 cells of ECO 1's
 patch (``spec.rst``, Spare cells).
+
+Release 2.1 is release 2.0 with ECO 2, the first such change. It joins 36 spares in four groups beside the
+register bridge (``eco/eco2_patch.txt``); its flop stays on the ``clk`` leaf it was placed on, so its frozen
+table has no exception. Its database lists the spares in use in
+``build/saat_slice_eco2/reports/eco2_spares_used.txt`` (name, master, driven net), and
+``build/saat_slice_eco2/reports/spares_left.txt`` gives what is left by group. After ECO 2 the two register
+groups beside the bridge (``1_0`` and ``2_0``) hold only flops, buffers and inverters. The used flop is on no
+scan chain, so its fault sites and those of the gates seen only through it are not scan-tested
+(``build/saat_slice_eco2/reports/scan_check.txt``).
 
 Open items
 ----------

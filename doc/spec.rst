@@ -442,7 +442,7 @@ chains keep their balance. The scan check judges them on a line of its own (``sp
 clock from ``clk`` through buffers only, tied inputs, an unloaded output and no chain.
 
 A later metal-only change uses these cells and no others. It joins a spare's inputs and output to the logic in
-metal and cuts the spare's tie connections. A spare flop whose logic runs behind a clock gate, or on ``ring_clk``
+metal and cuts the tie connections of the joined pins only, so that unused inputs stay tied. A spare flop whose logic runs behind a clock gate, or on ``ring_clk``
 or ``apb_clk``, must be moved in metal to the nearest leaf net of that logic's own clock source, behind the same
 port or clock gate as the logic that it joins. The nearest leaf of another clock will not do, because the flop
 would then be clocked in the wrong domain or outside its clock gate. Placement and every base layer stay as
