@@ -188,6 +188,16 @@ stages that measure them; a dash means that the stage was not reached.
      - 70,455
      - 10,136
      - `r19-release-2.0.rst`
+   * - r20
+     - SIGNOFF PASS of release 2.0 again (same files as r19) and of ECO 2, made in metal alone with 36 spares (cells added, removed, resized and moved 0, 80 nets rerouted); release run SIGNOFF PASS (release 2.1); a second clean build gives the same files at every stage of both levels
+     - +18.3
+     - 0.0
+     - +4.1 (FF)
+     - 0
+     - 0
+     - 70,455
+     - 10,136
+     - `r20-release-2.1.rst`
 
 RTL freeze
 ----------
