@@ -79,8 +79,8 @@ the spare flop that holds `stalls_full` through an AOI21 on the existing clear-o
 data bit 4 behind the existing `STATUS` decode (NOR3, NOR2 and an inverter ahead of the bit's register). The two
 spare gates of the increment fall ahead of a ripple carry that had 66.5 ps of slack at SS, so two more spares
 take the carry into bit 25 past the ripple from the carry into bit 12, and the gate that made it stays placed
-with its output cut. A buffer drives the flag to its far loads, so the flag's own output sees only the increment
-gate.
+with its output cut. A buffer drives the flag to its far loads, so the flag flop drives only that buffer and the
+increment gate.
 
 The patch stage (`make eco2-patch`) checks each spare's function against its Liberty function with its unjoined
 inputs at their tie values, joins the spares (only the ties of joined pins are cut), writes the used list
