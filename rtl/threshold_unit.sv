@@ -200,12 +200,15 @@ module threshold_unit
     t_final <= t_final_next;
   end
 
-  // Admit against the latched value once there is one
+  // Admit against the t that the decision sees
+  // Before the latch t_adm equals t_pair in every cycle, so the updates of the
+  // cycle that latches t_pair are classified against the latched value; from
+  // then on against the latched value.
   always_ff @(posedge clk) begin
     if (latched_next) begin
       t_adm <= t_final_next;
     end else begin
-      t_adm <= t_next;
+      t_adm <= t_live;
     end
   end
 
