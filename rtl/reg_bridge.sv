@@ -74,6 +74,7 @@ module reg_bridge
   logic [31:0] overflows;
   logic [31:0] rebuilds;
   logic [31:0] stalls;
+  logic        stalls_full;
 
   // Send the reset flag to the APB side
   // The flop is kept apart from any copy of the reset elsewhere, so that the synchroniser has one source.
@@ -151,7 +152,18 @@ module reg_bridge
       drop_ids <= drop_ids + 32'(drop_ids_event);
       overflows <= overflows + 32'(overflow_event);
       rebuilds <= rebuilds + 32'(rebuild_event);
-      stalls <= stalls + 32'(stall_event);
+      stalls <= stalls + 32'(stall_event && !stalls_full);
+    end
+  end
+
+  // Hold STALLS at its top
+  // The flag is set at the edge at which the count reaches all ones, so the
+  // compare feeds only the flag and the increment is gated by the flag alone.
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      stalls_full <= 1'b0;
+    end else if (stall_event && stalls == 32'hFFFF_FFFE) begin
+      stalls_full <= 1'b1;
     end
   end
 
@@ -170,7 +182,7 @@ module reg_bridge
   always_comb begin
     case (bridge_addr)
       ADDR_SHIFT: read_value = {28'b0, shift};
-      ADDR_STATUS: read_value = {16'b0, status_tag, 4'b0, status_draining, status_rebuild, status_sweep, status_open};
+      ADDR_STATUS: read_value = {16'b0, status_tag, 3'b0, stalls_full, status_draining, status_rebuild, status_sweep, status_open};
       ADDR_QUERIES: read_value = queries;
       ADDR_POSTINGS: read_value = postings;
       ADDR_DROP_BEATS: read_value = drop_beats;

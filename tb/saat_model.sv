@@ -110,7 +110,10 @@ package saat_model;
   // last clear or core reset. A read that the bridge captures at edge P returns
   // total[P-2] - base, because the event flop and the counter each take one edge, and a clear
   // acting at edge C leaves the base at total[C-1]. Where the testbench cannot tell the edge
-  // of an access, it gives a range of edges, and the base becomes a range.
+  // of an access, it gives a range of edges, and the base becomes a range. The count holds at
+  // StallsTop, and STATUS bit 4 reads 1 exactly while it is there.
+  localparam longint StallsTop = 64'hFFFF_FFFF;
+
   class stall_counter;
     longint total[$];
     longint edge_ps[$];
@@ -164,7 +167,15 @@ package saat_model;
                              output longint low, output longint high);
       low = total[first - 2] - high_base;
       if (low < 0) low = 0;
+      if (low > StallsTop) low = StallsTop;
       high = total[last - 2] - low_base;
+      if (high > StallsTop) high = StallsTop;
+    endfunction
+
+    // Range of STATUS bit 4 for a count range
+    function void full_range(longint low, longint high, output bit full_low, output bit full_high);
+      full_low = low == StallsTop;
+      full_high = high == StallsTop;
     endfunction
 
     // Open the base at the start of a clear
@@ -196,6 +207,12 @@ package saat_model;
     function void settle(longint base);
       base_low = base;
       base_high = base;
+    endfunction
+
+    // Take the base from a count placed in the register at an edge
+    function void loaded(longint at_edge, longint count);
+      base_low = total[at_edge - 1] - count;
+      base_high = base_low;
     endfunction
   endclass
 
