@@ -177,8 +177,8 @@ foreach group $groups {
   set buffers [expr {min(4, 1 + $nearby / 100)}]
   set extra [expr {$nearby >= 100}]
   set mix [list SDFHx1 $flops BUFx4f $buffers BUFx2 $buffers INVx1 [expr {2 + 2 * $extra}] \
-    NAND2xp5 [expr {2 + $extra}] NOR2xp33 [expr {2 + $extra}] AOI21xp5 [expr {1 + $extra}] OAI21xp5 [expr {1 + $extra}] \
-    AOI22xp5 1 OAI22xp5 1 NAND3xp33 1 NOR3xp33 1]
+    NAND2x1 [expr {2 + $extra}] NOR2x1 [expr {2 + $extra}] AOI21x1 [expr {1 + $extra}] OAI21x1 [expr {1 + $extra}] \
+    AOI22x1 1 OAI22x1 1 NAND3x1 1 NOR3x1 1]
   set kind [expr {$extra ? "register" : "standard"}]
   incr register_groups $extra
   lappend group_points [list $c $r $px $py $kind $nearby]

@@ -133,7 +133,7 @@ proc row_at {x y} {
 # chosen stand in open rows away from the macros.
 set pitch 30.0
 set core [$block getCoreArea]
-set mix {SDFHx1 3 BUFx2 1 INVx1 1 NAND2xp5 1 NOR2xp33 1 AOI21xp5 1}
+set mix {SDFHx1 3 BUFx2 1 INVx1 1 NAND2x1 1 NOR2x1 1 AOI21x1 1}
 set held {}
 foreach {column grid_row} {2 1 6 1 4 5} {
   set x [expr {round([$core xMin] + ($column + 0.5) * $pitch * $dbu)}]

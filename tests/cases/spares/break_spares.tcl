@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 
 # Pick three spare NAND2 gates in name order
 set gates [lsort [lmap inst [$block getInsts] {
-  expr {[string match spare_*_NAND2xp5_* [$inst getName]] ? [$inst getName] : [continue]}
+  expr {[string match spare_*_NAND2x1_* [$inst getName]] ? [$inst getName] : [continue]}
 }]]
 lassign [lmap name [lrange $gates 0 2] {$block findInst $name}] moved loaded released
 

@@ -26,8 +26,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Group contents, in count and master
 set group {
-  2 SDFHx1 2 BUFx4f 2 BUFx2 2 INVx1 2 NAND2xp5 2 NOR2xp33
-  1 AOI21xp5 1 OAI21xp5 1 AOI22xp5 1 OAI22xp5 1 NAND3xp33 1 NOR3xp33
+  2 SDFHx1 2 BUFx4f 2 BUFx2 2 INVx1 2 NAND2x1 2 NOR2x1
+  1 AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1 NAND3x1 1 NOR3x1
   1 TIEHIx1 1 TIELOx1
 }
 foreach {count type} $group {
