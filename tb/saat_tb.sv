@@ -2586,6 +2586,52 @@ module saat_tb;
     wait_quiet();
     verbose = 1;
     note($sformatf("endings: %0d queries checked so far", total_checked));
+
+    // A bound end decided while later postings raise t: the decision latches t as
+    // the check saw it, and every document in that bucket must still be sent with
+    // its final score. Each stream runs at 16 start phases and with 0, 1 or 2 empty
+    // beats ahead of the second group of updates, one beat offered every cycle.
+    note("endings: bound end while a later posting raises t, 16 start phases, three spacings");
+    set_shift(5);
+    verbose = 0;
+    for (int spacing = 0; spacing < 3; spacing++)
+      for (int phase = 0; phase < 16; phase++) begin
+        int lead = doc_id(0, 90, 0);
+        int fresh[$];
+        for (int i = 0; i < 16; i++) fresh.push_back(doc_id(i % 8, 91 + i / 8, 1));
+        wait_quiet();
+        while (cycle % 16 != phase) @(posedge clk);
+        first_header(1, 0, 32767);
+        posting(250, lead, 0, 0, 0, 4'b0001);
+        segment_header(240);
+        posting_list(230, fresh);
+        segment_header(10);
+        posting(10, lead, 0, 0, 0, 4'b0001);
+        for (int i = 0; i < spacing; i++) posting(10, 0, 0, 0, 0, 4'b0000);
+        posting_list(10, fresh);
+        posting(10, 0, 0, 0, 0, 4'b0000, 1);
+      end
+    wait_quiet();
+    note("endings: bound below the true gain while a later posting raises t, 16 start phases, three spacings");
+    for (int spacing = 0; spacing < 3; spacing++)
+      for (int phase = 0; phase < 16; phase++) begin
+        int lead[$];
+        int fresh[$];
+        for (int i = 0; i < 4; i++) lead.push_back(doc_id(2 * i, 92, 2));
+        for (int i = 0; i < 16; i++) fresh.push_back(doc_id(i % 8, 93 + i / 8, 3));
+        wait_quiet();
+        while (cycle % 16 != phase) @(posedge clk);
+        first_header(1, 0, 32767);
+        posting_list(255, lead);
+        segment_header(13);
+        posting(226, lead[0], 0, 0, 0, 4'b0001);
+        for (int i = 0; i < spacing; i++) posting(10, 0, 0, 0, 0, 4'b0000);
+        posting_list(226, fresh);
+        posting(10, 0, 0, 0, 0, 4'b0000, 1);
+      end
+    wait_quiet();
+    verbose = 1;
+    note($sformatf("endings: %0d queries checked so far", total_checked));
     set_shift(3);
 
     note("endings: tag wrap after 255 queries, stale words of tag 1 read as zero");
