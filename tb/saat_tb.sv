@@ -2612,23 +2612,24 @@ module saat_tb;
         posting(10, 0, 0, 0, 0, 4'b0000, 1);
       end
     wait_quiet();
-    note("endings: bound below the true gain while a later posting raises t, 16 start phases, three spacings");
-    for (int spacing = 0; spacing < 3; spacing++)
-      for (int phase = 0; phase < 16; phase++) begin
-        int lead[$];
-        int fresh[$];
-        for (int i = 0; i < 4; i++) lead.push_back(doc_id(2 * i, 92, 2));
-        for (int i = 0; i < 16; i++) fresh.push_back(doc_id(i % 8, 93 + i / 8, 3));
-        wait_quiet();
-        while (cycle % 16 != phase) @(posedge clk);
-        first_header(1, 0, 32767);
-        posting_list(255, lead);
-        segment_header(13);
-        posting(226, lead[0], 0, 0, 0, 4'b0001);
-        for (int i = 0; i < spacing; i++) posting(10, 0, 0, 0, 0, 4'b0000);
-        posting_list(226, fresh);
-        posting(10, 0, 0, 0, 0, 4'b0000, 1);
-      end
+    note("endings: bound below the true gain while a later posting raises t, even and odd banks, 16 start phases, three spacings");
+    for (int odd = 0; odd < 2; odd++)
+      for (int spacing = 0; spacing < 3; spacing++)
+        for (int phase = 0; phase < 16; phase++) begin
+          int lead[$];
+          int fresh[$];
+          for (int i = 0; i < 4; i++) lead.push_back(doc_id(2 * i + odd, 92, 2));
+          for (int i = 0; i < 16; i++) fresh.push_back(doc_id(i % 8, 93 + i / 8, 3));
+          wait_quiet();
+          while (cycle % 16 != phase) @(posedge clk);
+          first_header(1, 0, 32767);
+          posting_list(255, lead);
+          segment_header(13);
+          posting(226, lead[0], 0, 0, 0, 4'b0001);
+          for (int i = 0; i < spacing; i++) posting(10, 0, 0, 0, 0, 4'b0000);
+          posting_list(226, fresh);
+          posting(10, 0, 0, 0, 0, 4'b0000, 1);
+        end
     wait_quiet();
     verbose = 1;
     note($sformatf("endings: %0d queries checked so far", total_checked));
