@@ -259,18 +259,16 @@ OWN_CHECKS ?=
 OWN_MAKE := $(MAKE)
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := $(BUILD)/signoff/saat_slice
-# The block's sign-off and own checks run beside the ECO's build, and the
-# ECO's sign-off starts once the block's has recorded its figures. The ECO's
-# own checks start with its final views. Each step leaves its exit status in
-# SIGNOFF_STATUS.
+# Sign-off, then the own checks and the stage margin on its figures. Each step
+# leaves its exit status in SIGNOFF_STATUS.
 SIGNOFF_STATUS := $(BUILD)/signoff/status
-.PHONY: signoff-block signoff-block-checks signoff-eco2 signoff-eco2-checks signoff-eco2-margin
+.PHONY: signoff-block signoff-block-checks signoff-margin
 signoff:
 	@mkdir -p $(SIGNOFF_STATUS)
 	rm -f $(SIGNOFF_STATUS)/*
-	-$(MAKE) -j3 -k signoff-block-checks signoff-eco2-checks signoff-eco2-margin
+	-$(MAKE) -j2 -k signoff-block-checks signoff-margin
 	@status=0; \
-	for step in block block-checks eco2 eco2-checks eco2-margin; do \
+	for step in block block-checks margin; do \
 	  if [ "$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null)" = 0 ]; then echo "signoff: $$step passed"; \
 	  else echo "signoff: $$step FAILED"; status=1; fi; \
 	done; \
@@ -285,17 +283,8 @@ signoff-block-checks: signoff-block
 	status=0; for check in $(OWN_CHECKS); do $(OWN_MAKE) $$check || status=1; done; \
 	echo $$status > $(SIGNOFF_STATUS)/block-checks
 
-signoff-eco2: eco2-final signoff-block
-	signoff run $(ECO2_CONFIG) --out $(BUILD)/signoff/$(ECO2) -j $(SIGNOFF_JOBS) --record 2>&1 \
-	  | tee $(ECO2_DIR)/logs/signoff.log; \
-	echo $$? > $(SIGNOFF_STATUS)/eco2
-
-signoff-eco2-checks: eco2-final
-	status=0; for check in $(ECO2_CHECKS); do $(OWN_MAKE) $$check || status=1; done; \
-	echo $$status > $(SIGNOFF_STATUS)/eco2-checks
-
-signoff-eco2-margin: signoff-eco2
-	$(OWN_MAKE) eco2-stage-margin; echo $$? > $(SIGNOFF_STATUS)/eco2-margin
+signoff-margin: signoff-block
+	$(OWN_MAKE) stage-margin; echo $$? > $(SIGNOFF_STATUS)/margin
 
 # Scan chains
 # The stitched database is kept only if its chains pass the scan check.
@@ -331,7 +320,7 @@ scan-sim-final:
 
 # Four-state reset simulation, SLVT share and stage margin at sign-off
 .PHONY: xstate xstate-final slvt-final stage-margin
-OWN_CHECKS += xstate xstate-final slvt-final stage-margin views
+OWN_CHECKS += xstate xstate-final slvt-final views
 xstate:
 	XSTATE_WORK=$(BUILD)/xstate scripts/xstate_sim.sh
 
@@ -341,8 +330,11 @@ xstate-final: $(RUN_DIR)/9_final.v
 slvt-final: $(RUN_DIR)/9_final.odb
 	CHECK_ODB=$< $(OPENROAD) -log $(LOG_DIR)/check_slvt.log scripts/check_slvt.tcl
 
-stage-margin:
-	python3 scripts/check_stage_margin.py $(RUN_DIR)/reports/cts_summary.txt $(SIGNOFF_OUT)/report.json
+# The routing-stage margin: signed-off WNS against the post-tree WNS, and the
+# 95th percentile of the per-endpoint loss from the clock tree to sign-off
+stage-margin: stage-costs
+	python3 scripts/check_stage_margin.py $(RUN_DIR)/reports/cts_summary.txt $(SIGNOFF_OUT)/report.json \
+	  --costs $(BUILD)/stage_costs/stage_costs.json
 
 # Stage costs of a signed-off build, and the margin check on its own cases
 .PHONY: stage-costs stage-margin-cases
@@ -464,6 +456,23 @@ spare-list-synthetic:
 	  $(OPENROAD) -log $(BUILD)/logs/spare_list_synthetic.log scripts/spare_list.tcl
 	rm -f $(BUILD)/synthetic_spares.odb
 
+# STALLS saturation testbench on the RTL and on each netlist in SATURATION_NETLISTS
+# A netlist that is missing fails the target. Set SATURATION_NETLISTS empty to run the RTL alone.
+SATURATION_NETLISTS ?= $(RUN_DIR)/1_synth.v $(RUN_DIR)/9_final.v
+.PHONY: saturation saturation-faults saturation-proof
+OWN_CHECKS += saturation
+saturation:
+	tests/saturation/run_saturation.sh $(BUILD)/saturation $(SATURATION_NETLISTS)
+
+# Saturation faults planted in copies of the sources, each of which the testbench must catch
+saturation-faults:
+	tests/cases/saturation/run_faults.sh $(BUILD)/saturation_faults
+
+# STALLS saturation proof
+# Its controls, the release 2.0 bridge among them, must fail.
+saturation-proof:
+	tests/proofs/run.sh $(BUILD)/proofs stalls_saturation
+
 # STALLS faults planted in copies of the RTL, each of which the bench must catch
 .PHONY: stalls-faults
 stalls-faults:
@@ -498,291 +507,21 @@ routed-image: $(RUN_DIR)/9_final.gds
 
 # Continuous integration: sources, flow through placement, early sign-off, placed check
 SIGNOFF_CONFIG := signoff/saat_slice.toml
-ECO2_CONFIG := signoff/saat_slice_eco2.toml
 ci:
 	bash .ci/run
 
 clean-run:
 	rm -rf $(RUN_DIR)
 
-# Stage checksums of the build and of ECO 2
+# Stage checksums of the build
 # Two clean builds of one commit must list the same sums.
 STAGE_FILES := 1_synth.v 2_floorplan.odb 3_pdn.odb 4_place.odb 5_scan.odb 6_cts.odb 7_global_route.odb \
   8_route.odb 8_eco.odb 9_final.odb 9_final.def 9_final.v 9_final_ss.spef 9_final_ff.spef 9_final.gds
-ECO2_STAGE_FILES := 1_synth.v eco2_patched.odb eco2_patched.v 8_eco2.odb 9_final.odb 9_final.def 9_final.v \
-  9_final_ss.spef 9_final_ff.spef 9_final.gds
 .PHONY: checksums
 checksums:
 	@mkdir -p $(RUN_DIR)/reports
 	scripts/stage_checksums.sh $(RUN_DIR) $(STAGE_FILES) > $(RUN_DIR)/reports/checksums.txt
-	scripts/stage_checksums.sh $(ECO2_DIR) $(ECO2_STAGE_FILES) | sed 's#  #  $(ECO2)/#' >> $(RUN_DIR)/reports/checksums.txt
 	cat $(RUN_DIR)/reports/checksums.txt
-
-# Metal-only ECO 2 sources
-# The patch in eco/ is applied to a copy of the RTL and bench, and the copy's
-# design.json names its files from the project's root. The main build never
-# reads the copy.
-ECO2 := saat_slice_eco2
-ECO2_DIR := $(BUILD)/$(ECO2)
-ECO2_SRC := $(ECO2_DIR)/src
-ECO2_PATCH := eco/eco2.patch
-.PHONY: eco2-sources
-eco2-sources: $(ECO2_SRC)/design.json
-
-$(ECO2_DIR)/sources.sha: FORCE
-	@$(STAMP) $@ "$(ECO2_SRC)" $(DESIGN_JSON) $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/models/*.sv) $(ECO2_PATCH)
-
-$(ECO2_SRC)/design.json: $(ECO2_DIR)/sources.sha
-	rm -rf $(ECO2_SRC)
-	mkdir -p $(ECO2_SRC)
-	cp -r rtl tb $(ECO2_SRC)/
-	patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch --reject-file=- < $(ECO2_PATCH)
-	sed -e 's#"\(rtl\|tb\)/#"$(ECO2_SRC)/\1/#' $(DESIGN_JSON) > $@.tmp
-	mv $@.tmp $@
-
-# Synthesis of the patched RTL
-# Sign-off's equivalence check proves the hand patch against this netlist.
-ECO2_RTL = $(patsubst $(CURDIR)/%,$(ECO2_SRC)/%,$(RTL_FILES))
-.PHONY: eco2-synth
-eco2-synth: $(ECO2_DIR)/1_synth.v
-
-$(ECO2_DIR)/synth.sha: $(ECO2_SRC)/design.json FORCE
-	@$(STAMP) $@ "$(CORE_PERIOD_PS) $(TOP)" $(ECO2_SRC)/design.json $(ECO2_RTL) flow/synth.tcl flow/synth_summary.tcl
-
-$(ECO2_DIR)/1_synth.v: $(ECO2_DIR)/synth.sha $(PLATFORM_DIR)/platform.tcl
-	@mkdir -p $(ECO2_DIR)/logs
-	TMPDIR=/tmp RUN_DIR=$(ECO2_DIR) TOP=$(TOP) RTL_FILES="$(ECO2_RTL)" ABC_CLOCK_PS=$(CORE_PERIOD_PS) \
-	  yosys -q -l $(ECO2_DIR)/logs/1_synth.log -c flow/synth.tcl
-	tclsh flow/synth_summary.tcl $(ECO2_DIR)/reports/synth_stat.json $(ECO2_DIR)/reports/synth_summary.txt $(SLVT_CAP_PCT)
-
-# Hand patch on release 2.0's final database
-# The patch joins spares only. Its gates are checked against Liberty, and the
-# patched netlist against the patched RTL's synthesis, cut at the registers,
-# with the spare flop named as the register that it holds.
-ECO2_BASE ?= $(RUN_DIR)
-ECO2_CEC_ARGS = --platform $(PLATFORM_DIR)/platform.tcl --ignore-output 'scan_out*'
-ECO2_FILES = ECO2_PATCH=eco/eco2_patch.txt ECO2_USED=$(ECO2_DIR)/reports/eco2_spares_used.txt \
-  ECO2_REPORT=$(ECO2_DIR)/reports/eco2_patch.txt ECO2_NETS=$(ECO2_DIR)/reports/eco2_nets.txt \
-  ECO2_TIMING=$(ECO2_DIR)/reports/eco2_placed_timing.txt
-.PHONY: eco2 eco2-patch eco2-final
-eco2-patch: $(ECO2_DIR)/eco2_patched.odb
-eco2: $(ECO2_DIR)/8_eco2.odb
-
-$(ECO2_DIR)/patch.sha: FORCE
-	@$(STAMP) $@ "" flow/common.tcl flow/multi_corner.tcl flow/eco2_patch.tcl eco/eco2_patch.txt \
-	  scripts/eco2_recipes.py scripts/spare_coverage.py scripts/netlist_cec.py $(FUNC_SDC)
-
-$(ECO2_DIR)/eco2_patched.odb: $(ECO2_DIR)/patch.sha $(ECO2_BASE)/9_final.odb $(ECO2_DIR)/1_synth.v $(PLATFORM_DIR)/platform.tcl
-	@mkdir -p $(ECO2_DIR)/logs $(ECO2_DIR)/reports
-	python3 scripts/eco2_recipes.py eco/eco2_patch.txt --platform $(PLATFORM_DIR)/platform.tcl \
-	  | tee $(ECO2_DIR)/reports/eco2_recipes.txt
-	cp $(ECO2_BASE)/reports/scan_chains.txt $(ECO2_BASE)/reports/sync_flops.txt $(ECO2_DIR)/reports/
-	RUN_DIR=$(ECO2_DIR) ECO2_INPUT=$(ECO2_BASE)/9_final.odb ECO2_OUTPUT=$@ $(ECO2_FILES) \
-	  $(TIMED) -o $(ECO2_DIR)/logs/eco2_patch.time $(OPENROAD) -log $(ECO2_DIR)/logs/eco2_patch.log flow/eco2_patch.tcl
-	@mkdir -p $(ECO2_DIR)/cec
-	flop=$$(awk '$$2 ~ /^SDFH/ {print $$1}' $(ECO2_DIR)/reports/eco2_spares_used.txt); \
-	register=$$(sed -n 's/^ *DFFHQN[^ ]* \\\(u_bridge\.stalls_full[^ ]*\) .*/\1/p' $(ECO2_DIR)/1_synth.v); \
-	[ -n "$$flop" ] && [ -n "$$register" ] || { echo "eco2: no flag flop or register to match"; exit 1; }; \
-	sed "s/ $$flop (/ \\\\$$register (/" $(ECO2_DIR)/eco2_patched.v > $(ECO2_DIR)/cec/patched_named.v
-	python3 scripts/netlist_cec.py $(ECO2_CEC_ARGS) --work $(ECO2_DIR)/cec \
-	  --counterexample $(ECO2_DIR)/eco2_counterexample.txt $(ECO2_DIR)/1_synth.v $(ECO2_DIR)/cec/patched_named.v \
-	  | tee $(ECO2_DIR)/reports/eco2_cec.txt
-
-# Route the patch's nets with every other net held
-# No repair runs, so no cell changes. The fill stays, since no cell moves.
-$(ECO2_DIR)/eco2_route.sha: FORCE
-	@$(STAMP) $@ "" flow/common.tcl flow/multi_corner.tcl flow/eco.tcl flow/eco_sites.tcl flow/eco_route.tcl \
-	  flow/layer_rc_fitted.tcl $(FUNC_SDC)
-
-$(ECO2_DIR)/8_eco2.odb: $(ECO2_DIR)/eco2_route.sha $(ECO2_DIR)/eco2_patched.odb
-	RUN_DIR=$(ECO2_DIR) ECO_INPUT=$(ECO2_DIR)/eco2_patched.odb ECO_OUTPUT=$@ ECO_TAG=eco2_route ECO_REPAIR=0 \
-	  ECO_KEEP_FILL=1 ECO_NETS=$(ECO2_DIR)/reports/eco2_nets.txt \
-	  $(TIMED) -o $(ECO2_DIR)/logs/8_eco2.time $(OPENROAD) -log $(ECO2_DIR)/logs/8_eco2.log flow/eco.tcl
-
-# Final views of the ECO, from the block's final stage
-ECO2_MAKE = $(MAKE) RUN_DIR=$(ECO2_DIR) FINAL_INPUT=8_eco2.odb SIGNOFF_OUT=$(BUILD)/signoff/$(ECO2)
-eco2-final: $(ECO2_DIR)/8_eco2.odb
-	$(ECO2_MAKE) $(ECO2_DIR)/9_final.gds
-
-# STALLS saturation proof on the ECO 2 RTL
-# Its controls, the release 2.0 bridge among them, must fail.
-.PHONY: eco2-proof
-eco2-proof: eco2-sources
-	ECO2_RTL=$(ECO2_SRC)/rtl tests/proofs/run.sh $(ECO2_DIR)/proofs stalls_saturation
-
-# Spare cells of ECO 2's final database against the placed list
-# The patch lists the spares that it joins. The spare check, the scan check
-# and the report of spares left all read that list.
-ECO2_ODB := $(ECO2_DIR)/9_final.odb
-ECO2_USED := $(ECO2_DIR)/reports/eco2_spares_used.txt
-ECO2_PLACED := $(RUN_DIR)/reports/spares.txt
-ECO2_DROPPED = $(shell awk '$$1 ~ /^spare_/ {print $$1; exit}' $(ECO2_USED))
-.PHONY: eco2-spare-check eco2-spare-check-bad eco2-scan-check eco2-scan-check-bad
-.PHONY: eco2-spare-coverage eco2-spare-coverage-bad eco2-spares-case
-eco2-spare-check: $(ECO2_ODB) $(ECO2_USED)
-	@mkdir -p $(ECO2_DIR)/logs $(ECO2_DIR)/reports
-	CHECK_ODB=$(ECO2_ODB) CHECK_SPARES=$(ECO2_PLACED) CHECK_USED=$(ECO2_USED) \
-	  CHECK_REPORT=$(ECO2_DIR)/reports/spare_check.txt \
-	  $(OPENROAD) -log $(ECO2_DIR)/logs/check_spares.log scripts/check_spares.tcl
-
-# The check is seen to fail on a spare used but not listed (the list's first
-# spare dropped) and on a used spare with an opened input
-eco2-spare-check-bad: $(ECO2_ODB) $(ECO2_USED)
-	@mkdir -p $(ECO2_DIR)/logs $(ECO2_DIR)/reports
-	test -n "$(ECO2_DROPPED)"
-	grep -v '^$(ECO2_DROPPED) ' $(ECO2_USED) > $(ECO2_DIR)/reports/eco2_spares_dropped.txt
-	! CHECK_ODB=$(ECO2_ODB) CHECK_SPARES=$(ECO2_PLACED) CHECK_USED=$(ECO2_DIR)/reports/eco2_spares_dropped.txt \
-	  CHECK_REPORT=$(ECO2_DIR)/reports/spare_check_unlisted.txt \
-	  $(OPENROAD) -log $(ECO2_DIR)/logs/check_spares_unlisted.log scripts/check_spares.tcl
-	grep -q '^FAIL  unlisted: 1 spares used but not listed, first $(ECO2_DROPPED) ' \
-	  $(ECO2_DIR)/reports/spare_check_unlisted.txt
-	CASE_INPUT=$(ECO2_ODB) CASE_OUTPUT=$(ECO2_DIR)/spares_floating.odb CASE_USED=$(ECO2_USED) CASE_FAULT=floating_input \
-	  $(OPENROAD) -log $(ECO2_DIR)/logs/spares_floating.log tests/cases/spares/break_used_spares.tcl
-	! CHECK_ODB=$(ECO2_DIR)/spares_floating.odb CHECK_SPARES=$(ECO2_PLACED) CHECK_USED=$(ECO2_USED) \
-	  CHECK_REPORT=$(ECO2_DIR)/reports/spare_check_floating.txt \
-	  $(OPENROAD) -log $(ECO2_DIR)/logs/check_spares_floating.log scripts/check_spares.tcl
-	pin=$$(sed -n 's/^break_used_spares: \(.*\) opened$$/\1/p' $(ECO2_DIR)/logs/spares_floating.log); \
-	  test -n "$$pin" && grep '^FAIL  used_inputs: 1 ' $(ECO2_DIR)/reports/spare_check_floating.txt | grep -qF ": $$pin floating"
-	rm -f $(ECO2_DIR)/spares_floating.odb
-
-# Scan check of ECO 2's final database
-# The spare flop in use is judged as a functional flop on no chain, and the
-# report lists the fault sites that no chain tests.
-eco2-scan-check: $(ECO2_ODB) $(ECO2_USED)
-	@mkdir -p $(ECO2_DIR)/logs $(ECO2_DIR)/reports
-	CHECK_ODB=$(ECO2_ODB) CHECK_USED=$(ECO2_USED) CHECK_REPORT=$(ECO2_DIR)/reports/scan_check.txt \
-	  $(OPENROAD) -log $(ECO2_DIR)/logs/check_scan.log scripts/check_scan.tcl
-
-# The check is seen to fail on a copy where an unused spare flop drives a load
-eco2-scan-check-bad: $(ECO2_ODB) $(ECO2_USED)
-	@mkdir -p $(ECO2_DIR)/logs $(ECO2_DIR)/reports
-	CASE_INPUT=$(ECO2_ODB) CASE_OUTPUT=$(ECO2_DIR)/scan_loaded.odb CASE_USED=$(ECO2_USED) CASE_FAULT=loaded_flop \
-	  $(OPENROAD) -log $(ECO2_DIR)/logs/scan_loaded.log tests/cases/spares/break_used_spares.tcl
-	! CHECK_ODB=$(ECO2_DIR)/scan_loaded.odb CHECK_USED=$(ECO2_USED) CHECK_REPORT=$(ECO2_DIR)/reports/scan_check_loaded.txt \
-	  $(OPENROAD) -log $(ECO2_DIR)/logs/check_scan_loaded.log scripts/check_scan.tcl
-	flop=$$(sed -n 's/^break_used_spares: \(.*\)\/QN drives .*/\1/p' $(ECO2_DIR)/logs/scan_loaded.log); \
-	  test -n "$$flop" && grep -q "^FAIL  spare_flops: .*, first: $$flop QN loaded" $(ECO2_DIR)/reports/scan_check_loaded.txt
-	rm -f $(ECO2_DIR)/scan_loaded.odb
-
-# Spares left by group after ECO 2
-eco2-spare-coverage: $(ECO2_ODB) $(ECO2_USED)
-	@mkdir -p $(ECO2_DIR)/logs $(ECO2_DIR)/reports
-	SPARE_ODB=$(ECO2_ODB) SPARE_LIST=$(ECO2_DIR)/reports/spare_list.txt \
-	  $(OPENROAD) -log $(ECO2_DIR)/logs/spare_list.log scripts/spare_list.tcl
-	python3 scripts/spares_left.py $(ECO2_DIR)/reports/spare_list.txt $(ECO2_USED) \
-	  $(ECO2_DIR)/reports/spares_left.txt --groups $(ECO2_PLACED) | tee $(ECO2_DIR)/logs/spares_left.log
-
-# The report is seen to fail on a used list that names a register of the base
-eco2-spare-coverage-bad: eco2-spare-coverage
-	! python3 scripts/spares_left.py $(ECO2_DIR)/reports/spare_list.txt tests/cases/spares/used_not_spare.txt \
-	  $(ECO2_DIR)/reports/spares_left_bad.txt --groups $(ECO2_PLACED) > $(ECO2_DIR)/logs/spares_left_bad.log
-	grep -q 'u_bridge.stall_event.* is not a spare of the database' $(ECO2_DIR)/logs/spares_left_bad.log
-
-# Stand-in for ECO 2's database until the patch is made
-# Four spares of the block's final database are joined as a patch joins them.
-# Run the checks on it with ECO2_DIR=$(ECO2_CASE_DIR) on the command line.
-ECO2_CASE_DIR ?= $(BUILD)/eco2_spares_case
-ECO2_CASE_BASE ?= $(RUN_DIR)/9_final.odb
-eco2-spares-case:
-	@mkdir -p $(ECO2_CASE_DIR)/logs $(ECO2_CASE_DIR)/reports
-	CASE_INPUT=$(ECO2_CASE_BASE) CASE_OUTPUT=$(ECO2_CASE_DIR)/9_final.odb \
-	  CASE_USED=$(ECO2_CASE_DIR)/reports/eco2_spares_used.txt \
-	  $(OPENROAD) -log $(ECO2_CASE_DIR)/logs/use_spares.log tests/cases/spares/use_spares.tcl
-
-# Own checks of ECO 2
-# The block's checks run on the ECO's final database through a make of its
-# own folder. The wire check compares every net with release 2.0's final
-# database, and the abstract must equal release 2.0's in size and pins.
-ECO2_CHECKS := eco2-scan-check eco2-scan-sim eco2-spare-check eco2-spare-coverage eco2-wires eco2-xstate \
-  eco2-xstate-final eco2-views eco2-lef eco2-clock-report eco2-rc-correlation eco2-slvt eco2-proof \
-  eco2-saturation eco2-clock-sinks eco2-patch-bad eco2-spare-check-bad eco2-scan-check-bad \
-  eco2-spare-coverage-bad eco2-clock-sinks-bad eco2-faults eco2-timing
-.PHONY: eco2-scan-sim eco2-wires eco2-xstate eco2-xstate-final eco2-views eco2-lef eco2-clock-report \
-  eco2-rc-correlation eco2-slvt eco2-stage-margin
-eco2-scan-sim eco2-views eco2-clock-report eco2-rc-correlation eco2-slvt: eco2-final
-eco2-scan-sim:
-	$(ECO2_MAKE) scan-sim-final
-eco2-views:
-	$(ECO2_MAKE) views
-eco2-clock-report:
-	$(ECO2_MAKE) clock-report
-eco2-rc-correlation:
-	$(ECO2_MAKE) rc-correlation
-eco2-slvt:
-	$(ECO2_MAKE) slvt-final
-
-eco2-xstate: $(ECO2_SRC)/design.json
-	DESIGN_JSON=$< XSTATE_WORK=$(ECO2_DIR)/xstate scripts/xstate_sim.sh
-
-eco2-xstate-final: eco2-final
-	XSTATE_WORK=$(ECO2_DIR)/xstate_final scripts/xstate_sim.sh $(ECO2_DIR)/9_final.v
-
-eco2-wires: eco2-final
-	CHECK_INPUT=$(ECO2_BASE)/9_final.odb CHECK_OUTPUT=$(ECO2_DIR)/9_final.odb \
-	  CHECK_DRC=$(ECO2_DIR)/reports/eco2_route_route_drc.rpt CHECK_REPORT=$(ECO2_DIR)/reports/eco2_wires.txt \
-	  $(OPENROAD) -log $(ECO2_DIR)/logs/check_eco2_wires.log scripts/check_eco_wires.tcl
-
-eco2-lef: eco2-views $(ECO2_BASE)/views/$(TOP).lef
-	python3 scripts/compare_lef.py $(ECO2_BASE)/views/$(TOP).lef $(ECO2_DIR)/views/$(TOP).lef
-
-# Stage margins of the base, from its clock tree stage, on the ECO's sign-off
-eco2-stage-margin:
-	python3 scripts/check_stage_margin.py $(ECO2_BASE)/reports/cts_summary.txt $(BUILD)/signoff/$(ECO2)/report.json
-
-# STALLS saturation testbench on the ECO 2 RTL and on each netlist in ECO2_NETLISTS
-# A netlist that is missing fails the target.
-ECO2_NETLISTS ?= $(ECO2_DIR)/1_synth.v $(ECO2_DIR)/9_final.v
-ECO2_SATURATION_WORK ?= $(ECO2_DIR)/saturation
-ECO2_FAULTS_WORK ?= $(ECO2_DIR)/saturation_faults
-.PHONY: eco2-saturation eco2-faults
-eco2-saturation: $(ECO2_SRC)/design.json
-	tests/eco2/run_saturation.sh $(ECO2_SATURATION_WORK) $(ECO2_SRC) $(ECO2_NETLISTS)
-
-# Saturation faults planted in copies of the ECO 2 sources, each of which the testbench must catch
-eco2-faults: $(ECO2_SRC)/design.json
-	tests/cases/eco2/run_faults.sh $(ECO2_FAULTS_WORK) $(ECO2_SRC)
-
-# The patch's checks are seen to fail: the recipe check on an AOI22 joined at
-# A2 in place of B1, and the equivalence on a compare that reads bit 0 twice
-# in place of bit 2
-ECO2_BAD_DIR = $(ECO2_DIR)/patch_bad
-.PHONY: eco2-patch-bad
-eco2-patch-bad: $(ECO2_DIR)/eco2_patched.odb
-	@mkdir -p $(ECO2_BAD_DIR)/reports $(ECO2_BAD_DIR)/cec
-	sed '0,/^\(gate nor2 .*AOI22xp5_[0-9] .*\) B1=/s//\1 A2=/' eco/eco2_patch.txt > $(ECO2_BAD_DIR)/wrong_pin.txt
-	! python3 scripts/eco2_recipes.py $(ECO2_BAD_DIR)/wrong_pin.txt --platform $(PLATFORM_DIR)/platform.tcl \
-	  > $(ECO2_BAD_DIR)/recipes.log
-	grep -q 'does not give nor2' $(ECO2_BAD_DIR)/recipes.log
-	sed 's/stalls\\\[2\\\]\$$_SDFF_PP0_\/QN/stalls\\[0\\]$$_SDFF_PP0_\/QN/' eco/eco2_patch.txt > $(ECO2_BAD_DIR)/wrong_bit.txt
-	! cmp -s eco/eco2_patch.txt $(ECO2_BAD_DIR)/wrong_bit.txt
-	RUN_DIR=$(ECO2_BAD_DIR) ECO2_INPUT=$(ECO2_BASE)/9_final.odb ECO2_OUTPUT=$(ECO2_BAD_DIR)/patched.odb \
-	  ECO2_PATCH=$(ECO2_BAD_DIR)/wrong_bit.txt ECO2_USED=$(ECO2_BAD_DIR)/reports/used.txt \
-	  ECO2_REPORT=$(ECO2_BAD_DIR)/reports/patch.txt ECO2_NETS=$(ECO2_BAD_DIR)/reports/nets.txt \
-	  ECO2_TIMING=$(ECO2_BAD_DIR)/reports/timing.txt \
-	  $(OPENROAD) -log $(ECO2_BAD_DIR)/patch.log flow/eco2_patch.tcl
-	flop=$$(awk '$$2 ~ /^SDFH/ {print $$1}' $(ECO2_BAD_DIR)/reports/used.txt); \
-	register=$$(sed -n 's/^ *DFFHQN[^ ]* \\\(u_bridge\.stalls_full[^ ]*\) .*/\1/p' $(ECO2_DIR)/1_synth.v); \
-	sed "s/ $$flop (/ \\\\$$register (/" $(ECO2_BAD_DIR)/patched.v > $(ECO2_BAD_DIR)/cec/patched_named.v
-	! python3 scripts/netlist_cec.py $(ECO2_CEC_ARGS) --work $(ECO2_BAD_DIR)/cec \
-	  --counterexample $(ECO2_BAD_DIR)/counterexample.txt $(ECO2_DIR)/1_synth.v $(ECO2_BAD_DIR)/cec/patched_named.v \
-	  > $(ECO2_BAD_DIR)/cec.log
-	grep -q 'NETLIST_CEC: FAIL' $(ECO2_BAD_DIR)/cec.log
-	rm -f $(ECO2_BAD_DIR)/patched.odb
-
-# Clock of the flag flop and the bridge registers, traced to the clk port
-.PHONY: eco2-clock-sinks eco2-clock-sinks-bad
-eco2-clock-sinks: $(ECO2_ODB) $(ECO2_USED)
-	@mkdir -p $(ECO2_DIR)/logs $(ECO2_DIR)/reports
-	CHECK_ODB=$(ECO2_ODB) CHECK_USED=$(ECO2_USED) CHECK_REPORT=$(ECO2_DIR)/reports/clock_sinks.txt \
-	  $(OPENROAD) -log $(ECO2_DIR)/logs/check_clock_sinks.log scripts/check_clock_sinks.tcl
-
-# The check is seen to fail on a used list whose flop is a ring_clk register
-eco2-clock-sinks-bad: $(ECO2_ODB)
-	@mkdir -p $(ECO2_DIR)/logs $(ECO2_DIR)/reports
-	! CHECK_ODB=$(ECO2_ODB) CHECK_USED=tests/cases/eco2/used_ring_flop.txt \
-	  CHECK_REPORT=$(ECO2_DIR)/reports/clock_sinks_bad.txt \
-	  $(OPENROAD) -log $(ECO2_DIR)/logs/check_clock_sinks_bad.log scripts/check_clock_sinks.tcl
-	grep -q "^FAIL  ungated_clk: .* reaches 'ring_clk'" $(ECO2_DIR)/reports/clock_sinks_bad.txt
 
 # The layer RC check is seen to fail by name on one net whose stored global
 # route misses its driver, and on one net without any stored global route
@@ -805,14 +544,3 @@ rc-correlation-cut-route: $(RC_ODB) $(RC_SPEF)
 	grep -qF "  1 routed nets have no stored global route, so no net can be compared ($$(cat $(RUN_DIR)/reports/rc_no_route_net.txt))" \
 	  $(RUN_DIR)/reports/rc_correlation_no_route.txt
 	rm -f $(RUN_DIR)/rc_cut_route.odb
-
-# Setup at SS and hold at FF into ECO 2's endpoints, on release 2.0 and on the ECO
-.PHONY: eco2-timing
-eco2-timing: $(ECO2_ODB) $(ECO2_USED)
-	@mkdir -p $(ECO2_DIR)/logs $(ECO2_DIR)/reports
-	TIMING_ODB=$(ECO2_BASE)/9_final.odb TIMING_SPEF=$(ECO2_BASE)/9_final_ss.spef \
-	  TIMING_REPORT=$(ECO2_DIR)/reports/eco2_timing_before.txt \
-	  $(OPENROAD) -log $(ECO2_DIR)/logs/eco2_timing_before.log scripts/eco2_timing.tcl
-	TIMING_ODB=$(ECO2_ODB) TIMING_SPEF=$(ECO2_DIR)/9_final_ss.spef TIMING_USED=$(ECO2_USED) \
-	  TIMING_REPORT=$(ECO2_DIR)/reports/eco2_timing_after.txt \
-	  $(OPENROAD) -log $(ECO2_DIR)/logs/eco2_timing_after.log scripts/eco2_timing.tcl

@@ -162,30 +162,36 @@ cutpoint w:u_dut.u_input.rebuild_index w:u_dut.u_query.q_tag w:u_dut.u_query.swe
     query_control "          if (end_event) begin" "          if (pi_end) begin"
 fi
 
-# STALLS saturation after ECO 2
+# STALLS saturation
 # The count must never fall without a reset or a clear, so it must hold at 0xFFFF_FFFF.
 # The proof also shows that the flag matches the count and that STATUS bit 4 reads the
 # flag. The control is the release 2.0 bridge, whose count wraps, without the flag checks.
 # Two more controls cover the flag checks: the flag set one count late, and bit 4 left at 0.
 if wanted stalls_saturation; then
-  eco2_rtl=${ECO2_RTL:-build/saat_slice_eco2/src/rtl}
-  if [ -f "$eco2_rtl/reg_bridge.sv" ]; then
-    eco2_rtl=$(cd "$eco2_rtl" && pwd)
-    bridge_modules="saat_pkg sync_cell reg_bridge"
-    rtl_dir=$eco2_rtl engines="smtbmc z3" slang_options="-D STALLS_FLAG" \
-      run_case stalls_saturation PASS stalls_saturation "$bridge_modules" stalls_saturation.sv ""
-    engines="smtbmc z3" \
+  bridge_modules="saat_pkg sync_cell reg_bridge"
+  engines="smtbmc z3" slang_options="-D STALLS_FLAG" \
+    run_case stalls_saturation PASS stalls_saturation "$bridge_modules" stalls_saturation.sv ""
+
+  # Take the saturation out of a copy of rtl/ for the release 2.0 control
+  release_patch=$root/tests/cases/saturation/release_2_0_bridge.patch
+  release_dir=$work/release_2_0
+  rm -rf "$release_dir"
+  mkdir -p "$release_dir"
+  cp -r "$rtl_dir" "$release_dir/rtl"
+  if patch -s -p1 -d "$release_dir" < "$release_patch" > "$work/release_2_0_patch.log" 2>&1; then
+    rtl_dir=$release_dir/rtl engines="smtbmc z3" \
       run_case stalls_saturation_control FAIL stalls_saturation "$bridge_modules" stalls_saturation.sv ""
-    rtl_dir=$eco2_rtl engines="smtbmc z3" slang_options="-D STALLS_FLAG" \
-      run_case stalls_saturation_flag_control FAIL stalls_saturation "$bridge_modules" stalls_saturation.sv "" \
-      reg_bridge "stalls == 32'hFFFF_FFFE" "stalls == 32'hFFFF_FFFF"
-    rtl_dir=$eco2_rtl engines="smtbmc z3" slang_options="-D STALLS_FLAG" \
-      run_case stalls_saturation_status_control FAIL stalls_saturation "$bridge_modules" stalls_saturation.sv "" \
-      reg_bridge "3'b0, stalls_full," "4'b0,"
   else
-    echo "proofs: stalls_saturation, $eco2_rtl/reg_bridge.sv is missing, run make eco2-sources"
+    echo "proofs: stalls_saturation_control, $release_patch does not apply to $rtl_dir"
     failed=$((failed + 1))
   fi
+
+  engines="smtbmc z3" slang_options="-D STALLS_FLAG" \
+    run_case stalls_saturation_flag_control FAIL stalls_saturation "$bridge_modules" stalls_saturation.sv "" \
+    reg_bridge "stalls == 32'hFFFF_FFFE" "stalls == 32'hFFFF_FFFF"
+  engines="smtbmc z3" slang_options="-D STALLS_FLAG" \
+    run_case stalls_saturation_status_control FAIL stalls_saturation "$bridge_modules" stalls_saturation.sv "" \
+    reg_bridge "3'b0, stalls_full," "4'b0,"
 fi
 
 echo "proofs: $passed passed, $failed failed"

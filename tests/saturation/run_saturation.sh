@@ -1,17 +1,18 @@
 #!/usr/bin/env bash
 # STALLS saturation testbench
-# Usage: tests/eco2/run_saturation.sh WORK_DIR SOURCE_DIR [NETLIST...]
-# SOURCE_DIR holds the ECO 2 copy of rtl/ and tb/ with its design.json. The testbench runs
-# on that RTL and then on each netlist named. BENCH_DIR selects another copy of tests/eco2,
-# OPT the C++ optimisation (default -O0) and JOBS the make jobs of one build (default 4).
+# Usage: tests/saturation/run_saturation.sh WORK_DIR [NETLIST...]
+# The testbench runs on the RTL named by SOURCE_DIR/design.json (default the repository
+# root) and then on each netlist named. Relative paths in design.json are taken from
+# SOURCE_DIR. BENCH_DIR selects another copy of tests/saturation, OPT the C++ optimisation
+# (default -O0) and JOBS the make jobs of one build (default 4).
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 root=$PWD
 work=${1:?work folder}
-source_dir=${2:?source folder}
-shift 2
+shift
 netlists=("$@")
-bench_dir=${BENCH_DIR:-tests/eco2}
+source_dir=${SOURCE_DIR:-$root}
+bench_dir=${BENCH_DIR:-tests/saturation}
 opt=${OPT:--O0}
 jobs=${JOBS:-4}
 limit=${SATURATION_TIMEOUT:-900}
@@ -20,7 +21,7 @@ echo "saturation: work folder $work, sources from $source_dir, bench from $bench
 
 stop() {
   echo "saturation: $*"
-  echo "ECO2 SATURATION: FAIL"
+  echo "SATURATION: FAIL"
   exit 1
 }
 
@@ -29,15 +30,18 @@ for tool in verilator jq python3 make timeout; do
   command -v $tool > /dev/null || stop "$tool not found"
 done
 design=$source_dir/design.json
-for file in "$design" "$bench_dir/saturation_tb.sv" "$bench_dir/cell_models.py" scripts/eco2_stalls_load.py; do
+for file in "$design" "$bench_dir/saturation_tb.sv" "$bench_dir/cell_models.py" scripts/stalls_load.py; do
   [ -f "$file" ] || stop "missing $file"
 done
 for netlist in "${netlists[@]}"; do
   [ -f "$netlist" ] || stop "missing netlist $netlist"
 done
 period=$(jq -r '.clocks[0].period_ns' "$design")
-mapfile -t rtl_files < <(jq -r '.files[]' "$design")
-mapfile -t bench_files < <(jq -r '.bench.files[]' "$design")
+from_source() {
+  jq -r "$1" "$design" | sed "\#^/#!s#^#$source_dir/#"
+}
+mapfile -t rtl_files < <(from_source '.files[]')
+mapfile -t bench_files < <(from_source '.bench.files[]')
 for file in "${rtl_files[@]}" "${bench_files[@]}"; do
   [ -f "$file" ] || stop "missing $file named by $design"
 done
@@ -68,15 +72,15 @@ run_target() {
     sources=("$work/icg.sv" "${models[@]}" "${rtl_files[@]}")
   else
     python3 "$bench_dir/cell_models.py" "$dir/cells.sv" "$netlist" || { echo "$name: CANNOT RUN (cell models)"; return 1; }
-    python3 scripts/eco2_stalls_load.py "$netlist" "$dir/stalls_load.svh" \
+    python3 scripts/stalls_load.py "$netlist" "$dir/stalls_load.svh" \
       || { echo "$name: CANNOT RUN (counter flops)"; return 1; }
     sources=("$dir/cells.sv" "${models[@]}" "$netlist")
-    defines=(+define+ECO2_GATES "-I$dir")
+    defines=(+define+GATE_LEVEL "-I$dir")
   fi
   echo "saturation: building $name"
   if ! verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
        -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTIDRIVEN --cc --main --exe --prefix Vbench \
-       --top-module eco2_saturation_tb -o bench --x-initial unique --x-assign unique --Mdir "$dir/obj" \
+       --top-module saturation_tb -o bench --x-initial unique --x-assign unique --Mdir "$dir/obj" \
        "${defines[@]}" "${sources[@]}" "${bench_files[@]}" "$bench_dir/saturation_tb.sv" > "$dir/build.log" 2>&1 \
      || ! make -s -C "$dir/obj" -f Vbench.mk -j "$jobs" OPT_FAST="$opt" OPT_GLOBAL="$opt" OBJCACHE= \
        >> "$dir/build.log" 2>&1; then
@@ -109,7 +113,7 @@ for netlist in "${netlists[@]}"; do
   run_target "$(basename "$netlist" .v)" "$netlist" || failed=$((failed + 1))
 done
 if [ $failed -ne 0 ]; then
-  echo "ECO2 SATURATION: FAIL ($failed of $(( ${#netlists[@]} + 1 )) targets)"
+  echo "SATURATION: FAIL ($failed of $(( ${#netlists[@]} + 1 )) targets)"
   exit 1
 fi
-echo "ECO2 SATURATION: PASS ($(( ${#netlists[@]} + 1 )) targets)"
+echo "SATURATION: PASS ($(( ${#netlists[@]} + 1 )) targets)"

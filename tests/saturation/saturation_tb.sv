@@ -2,7 +2,7 @@
 
 `timescale 1ns/1ps
 
-module eco2_saturation_tb;
+module saturation_tb;
 
   import saat_model::*;
 
@@ -12,7 +12,7 @@ module eco2_saturation_tb;
 
   saat_tb bench ();
 
-`ifdef ECO2_GATES
+`ifdef GATE_LEVEL
   `include "stalls_load.svh"
 `endif
 
@@ -33,7 +33,7 @@ module eco2_saturation_tb;
   // A flop that stores its bit inverted shows QN low at a count of 0. The outputs must hold
   // still over a few edges, and a four-state simulator must see no X on them.
   task automatic take_polarity();
-`ifdef ECO2_GATES
+`ifdef GATE_LEVEL
     logic [31:0] qn_zero;
     logic [31:0] qn;
     @(negedge bench.clk);
@@ -63,7 +63,7 @@ module eco2_saturation_tb;
   // Gate-level runs force the D pins during exactly that edge. RTL runs deposit the count just
   // after the edge, where it stands as the register's state after that edge.
   task automatic load_next_edge(input bit [31:0] count, output longint at_edge);
-`ifdef ECO2_GATES
+`ifdef GATE_LEVEL
     logic [31:0] scan_enables;
     logic [31:0] qn;
     stalls_force_d = count ^ stored_inverted;

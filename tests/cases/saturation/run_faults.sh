@@ -1,49 +1,48 @@
 #!/usr/bin/env bash
-# ECO 2 saturation faults against the saturation testbench
-# Usage: tests/cases/eco2/run_faults.sh WORK_DIR SOURCE_DIR
-# Each *.patch here plants one fault in a copy of SOURCE_DIR's rtl/ and tb/ (the ECO 2
-# sources) and of tests/eco2/. The saturation testbench must pass on the clean copy and fail
-# on every fault. The same build then makes design.json's bench runs, which are reported
-# but not judged. JOBS sets the cases built at once (default 2), each with 2 make jobs.
+# STALLS saturation faults against the saturation testbench
+# Usage: tests/cases/saturation/run_faults.sh WORK_DIR
+# Each *.patch here plants one fault in a copy of rtl/, tb/ and tests/saturation/. The
+# saturation testbench must pass on the clean copy and fail on every fault. The same build
+# then makes design.json's bench runs, which are reported but not judged. JOBS sets the
+# cases built at once (default 2), each with 2 make jobs.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 root=$PWD
-cases_dir=$root/tests/cases/eco2
+cases_dir=$root/tests/cases/saturation
 work=${1:?work folder}
-source_dir=${2:?source folder}
 jobs=${JOBS:-2}
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
-echo "eco2_faults: work folder $work, sources from $source_dir"
+echo "saturation_faults: work folder $work"
 
 stop() {
-  echo "eco2_faults: $*"
-  echo "ECO2 FAULTS: FAIL"
+  echo "saturation_faults: $*"
+  echo "SATURATION FAULTS: FAIL"
   exit 1
 }
 
-for tool in jq patch sed timeout; do
+for tool in jq patch timeout; do
   command -v $tool > /dev/null || stop "$tool not found"
 done
-[ -f "$source_dir/design.json" ] || stop "missing $source_dir/design.json"
+[ -f design.json ] || stop "missing design.json"
 ls "$cases_dir"/*.patch > /dev/null 2>&1 || stop "no fault patches in $cases_dir"
-period=$(jq -r '.clocks[0].period_ns' "$source_dir/design.json")
-limit=$(jq -r '.bench.seconds' "$source_dir/design.json")
-mapfile -t runs < <(jq -r '.bench.plusargs[]' "$source_dir/design.json")
+period=$(jq -r '.clocks[0].period_ns' design.json)
+limit=$(jq -r '.bench.seconds' design.json)
+mapfile -t runs < <(jq -r '.bench.plusargs[]' design.json)
 
 # Copy the sources, plant one fault and run the saturation testbench on the RTL
 run_case() {
   local name=$1 patch=$2 dir=$work/$1 copy=$work/$1/src args index=0 failed=0 log
   rm -rf "$dir"
   mkdir -p "$copy/tests"
-  cp -r "$source_dir/rtl" "$source_dir/tb" "$copy/"
-  cp -r tests/eco2 "$copy/tests/"
-  sed -e "s#\"[^\"]*/\(rtl\|tb\)/#\"$copy/\1/#" "$source_dir/design.json" > "$copy/design.json"
+  cp -r rtl tb design.json "$copy/"
+  cp -r tests/saturation "$copy/tests/"
   if [ -n "$patch" ] && ! patch -s -p1 -d "$copy" < "$patch" > "$dir/patch.log" 2>&1; then
     echo "$name: patch does not apply" > "$dir/verdict"
     return
   fi
-  BENCH_DIR=$copy/tests/eco2 JOBS=2 tests/eco2/run_saturation.sh "$dir/sat" "$copy" > "$dir/saturation.log" 2>&1
+  SOURCE_DIR=$copy BENCH_DIR=$copy/tests/saturation JOBS=2 \
+    tests/saturation/run_saturation.sh "$dir/sat" > "$dir/saturation.log" 2>&1
   if grep -q '^rtl: CANNOT RUN' "$dir/saturation.log" || ! grep -qE '^rtl: (PASS|FAIL)' "$dir/saturation.log"; then
     echo "$name: cannot run" > "$dir/verdict"
     return
@@ -74,7 +73,7 @@ for patch in "$cases_dir"/*.patch; do
 done
 for i in "${!names[@]}"; do
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
-  echo "eco2_faults: building and running ${names[$i]}"
+  echo "saturation_faults: building and running ${names[$i]}"
   run_case "${names[$i]}" "${patches[$i]}" &
 done
 wait
@@ -91,12 +90,12 @@ for name in "${names[@]}"; do
     *:"$name: PASS") result=MISSED; bad=1 ;;
     *) result="CANNOT RUN"; bad=1 ;;
   esac
-  printf 'eco2_faults: %-24s %-10s design.json runs failed: %s\n' "$name" "$result" "$design_runs"
+  printf 'saturation_faults: %-24s %-10s design.json runs failed: %s\n' "$name" "$result" "$design_runs"
   grep -m1 'ERROR' "$work/$name/sat/rtl/run.log" 2>/dev/null | cut -c1-200 | sed 's/^/    first error /'
   sed 's/^/    /' "$work/$name/runs" 2>/dev/null
 done
 if [ $bad -ne 0 ]; then
-  echo "ECO2 FAULTS: FAIL"
+  echo "SATURATION FAULTS: FAIL"
   exit 1
 fi
-echo "ECO2 FAULTS: PASS"
+echo "SATURATION FAULTS: PASS"
