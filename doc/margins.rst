@@ -314,10 +314,13 @@ path.
 Routing-stage margin
 --------------------
 
-The routing-stage margin is the clock tree's setup margin, 20 ps. The signed-off setup WNS must not be more than
-20 ps worse than the setup WNS at SS after the clock tree, and the 95th percentile of the per-endpoint loss from
-the clock tree to sign-off must not exceed 20 ps. ``scripts/check_stage_margin.py`` reads the two margin tables
-above, checks that each setup margin is its stage's cost to sign-off rounded up to 5 ps and that no port hold
+The routing-stage margin is the clock tree's setup margin in the table above, 40 ps. The statement of work
+compares the signed-off WNS with the estimate after the clock tree, so the margin that applies is the one that
+the clock tree stage keeps for everything after it: routing, the ECO round and the extraction of the final
+layout. That is the clock tree's cost to sign-off, which the table measures. The signed-off setup WNS must not be
+more than 40 ps worse than the setup WNS at SS after the clock tree, and the 95th percentile of the per-endpoint
+loss from the clock tree to sign-off must not exceed 40 ps. ``scripts/check_stage_margin.py`` reads the two margin
+tables above, checks that each setup margin is its stage's cost to sign-off rounded up to 5 ps and that no port hold
 margin is below its hold margin, and compares the figures:
 
 .. code-block:: text
@@ -328,7 +331,8 @@ margin is below its hold margin, and compares the figures:
 The post-tree figure is the line ``setup_wns_ss_ps`` (or ``wns_ps``) of the clock tree summary, in ps. The
 signed-off figure is the worst of ``setup_slack_ns`` and every ``setup_slack_<mode>_<corner>_ns`` in the
 sign-off report, in ns. The per-endpoint figure is read from the ``stage_costs.json`` that
-``scripts/stage_costs.py`` writes, and it is checked only when ``--costs`` is given. A missing or unreadable
+``scripts/stage_costs.py`` writes, and it is checked only when ``--costs`` is given. ``make stage-margin`` runs
+the stage costs and then the check with ``--costs``, and ``make signoff`` runs it after sign-off. A missing or unreadable
 figure fails the check. ``tests/cases/margins/run_cases.sh`` runs the check on good and bad inputs and expects
 each verdict.
 
