@@ -84,9 +84,12 @@ A query is the sequence of beats from a header with ``first`` set to the beat wi
   during the sweep of 256 cycles that follows the query with tag 255;
 * from the beat with ``post_last`` until that query's list is closed and the next query may open, which
   includes waiting for the other list's drain to finish (see Requests that meet);
-* during a rebuild of the candidate list (about 8,200 cycles);
+* during each of the two passes of a rebuild of the candidate list (about 4,100 cycles each);
 * while the slice's three-beat input buffer is full, because a bank queue has no room for the next beat's
   lanes.
+
+After a budget or bound end, the beats up to ``post_last`` can also be taken before, between and after the two
+passes of a rebuild and during the sweep after tag 255, and they are dropped.
 
 Results
 -------
@@ -105,7 +108,8 @@ Port             Dir   Width Description
 ================ ===== ===== =====================================================================
 
 Each query sends its candidates, highest bucket first, and then one trailer. Within a bucket the candidates
-come in the order in which they entered the list. Unless ``overflow`` is set, every document whose final score
+come in the order in which they entered the list. Updates of one bank enter in the order in which they were
+scored, and the order between banks is free. Unless ``overflow`` is set, every document whose final score
 lies in a bucket at or above ``final_t`` is sent at least once, and the highest score sent for a document is its
 final score. Unless ``rebuilt`` is set, a document can also appear with older scores.
 
@@ -175,12 +179,13 @@ Address  Name             Access Domain Reset   Description
 0x000    ``ID``           RO     APB    --      identification, reads 0x5AA7_0001
 0x004    ``BRIDGE``       RO     APB    --      bit 0: core in reset; bit 1: the last core access ended
                                                 with an error
-0x100    ``CONTROL``      WO     core   --      write 1 to bit 0 to clear the counters 0x10C to 0x120
-                                                and, from release 1.1, ``STALLS``; reads 0 without error
+0x100    ``CONTROL``      WO     core   --      write 1 to bit 0 to clear the counters 0x10C to 0x120,
+                                                ``STALLS`` and ``STATUS`` bit 4; reads 0 without error
 0x104    ``SHIFT``        RW     core   0       bits 3:0: bucket shift, taken when a query opens
-0x108    ``STATUS``       RO     core   --      bit 0 query open; bit 1 sweep; bit 2 rebuild; bit 3
-                                                draining; from release 2.1, bit 4 ``STALLS`` saturated;
-                                                bits 15:8 tag of the current or last query
+0x108    ``STATUS``       RO     core   --      bit 0 query open, from its first header until its end
+                                                (stream, budget or bound) has retired; bit 1 sweep; bit 2
+                                                rebuild; bit 3 draining; bit 4 ``STALLS`` saturated; bits
+                                                15:8 tag of the current or last query
 0x10C    ``QUERIES``      RO     core   0       queries whose drain has started
 0x110    ``POSTINGS``     RO     core   0       postings scored
 0x114    ``DROP_BEATS``   RO     core   0       beats taken and dropped outside a query or after its end
@@ -188,29 +193,26 @@ Address  Name             Access Domain Reset   Description
 0x11C    ``OVERFLOWS``    RO     core   0       queries whose trailer has ``overflow`` set
 0x120    ``REBUILDS``     RO     core   0       candidate list rebuilds started
 0x124    ``BANKS``        RO     core   8       the ``BANKS`` parameter
-0x128    ``STALLS``       RO     core   0       from release 1.1: cycles in which a posting beat waits
-                                                (``post_valid`` high, ``post_ready`` low); from release
-                                                2.1 it holds at 0xFFFF_FFFF instead of wrapping
+0x128    ``STALLS``       RO     core   0       cycles in which a posting beat waits (``post_valid``
+                                                high, ``post_ready`` low), holding at 0xFFFF_FFFF
 ======== ================ ====== ====== ======= =========================================================
 
 The core registers take their reset values from ``rst_n``. ``BRIDGE`` bit 1 is cleared by ``apb_rst_n`` and by
-the next core access that succeeds. Counters are 32 bits wide and wrap, except ``STALLS`` from release 2.1. With
-eight banks every 14-bit ID is in range, so ``DROP_IDS`` stays 0. ``STATUS`` shows the state of one cycle before
-the read, and its tag is 0 until the first query after a core reset opens.
-Reserved bits read 0 and ignore writes. An access to any other address (including 0x12C to 0x13C, and 0x128
-in release 1.0) ends with ``apb_pslverr`` high, reads 0 and has no effect. A write to a read-only register is
-ignored and ends without error.
+the next core access that succeeds. Counters are 32 bits wide and wrap, except ``STALLS``, which holds at
+0xFFFF_FFFF. A taken beat is counted in ``POSTINGS`` or ``DROP_BEATS`` when it leaves the three-beat input
+buffer, which a rebuild pass can delay by about 4,100 cycles. With eight banks every 14-bit ID is in range, so
+``DROP_IDS`` stays 0. ``STATUS`` bits 3:0 and 15:8 show the state of one cycle before the read, and the tag is 0
+until the first query after a core reset opens. Reserved bits read 0 and ignore writes. An access to any other
+address (including 0x12C to 0x13C) ends with ``apb_pslverr`` high, reads 0, has no effect and leaves ``BRIDGE``
+bit 1 as it was. A write to a read-only register is ignored and ends without error.
 
-``STALLS`` is present from release 1.1. It counts the rising edges of ``clk`` at which ``post_valid`` is high and
-``post_ready`` is low, whatever the reason for the wait (see Postings). Edges in a core reset, up to and
-including the edge at which the reset ends, are not counted. A counted edge is added at the next rising edge of
-``clk``, so the count lags the port by one cycle.
-
-In release 2.0 ``STALLS`` wraps like the other counters, so a posting input that is held off for 2^32 cycles
-(about 4 s) reads as a small count, and ``STATUS`` bit 4 is reserved and reads 0. Release 2.1 is release 2.0
-with the metal-only change ECO 2. In it ``STALLS`` stops at 0xFFFF_FFFF, and ``STATUS`` bit 4 reads 1 while the
-count is there. A write of 1 to ``CONTROL`` bit 0 or a core reset clears the count and bit 4, and a clear wins
-over a counted edge at the same rising edge of ``clk``. An APB reset alone leaves both as they were.
+``STALLS`` counts the rising edges of ``clk`` at which ``post_valid`` is high and ``post_ready`` is low, whatever
+the reason for the wait (see Postings). Edges in a core reset, up to and including the edge at which the reset
+ends, are not counted. A counted edge is added at the next rising edge of ``clk``, so the count lags the port by
+one cycle. The count stops at 0xFFFF_FFFF, which takes 2^32 waiting cycles (about 4 s), and ``STATUS`` bit 4 reads
+1 while it is there. A write of 1 to ``CONTROL`` bit 0 or a core reset clears the count and bit 4, and a clear wins
+over a counted edge at the same rising edge of ``clk``. An APB reset alone leaves both as they were. Releases
+before 2.1 wrap ``STALLS`` and read bit 4 as 0.
 
 Ring
 ----
@@ -328,8 +330,10 @@ Case                                                    Outcome
 Counter or ``STATUS`` read while the core runs          The value is taken in the core cycle that serves the
                                                         request. Two reads are two different samples.
 Access to a core register during a core reset           The access ends with ``apb_pslverr`` high and read
-                                                        data 0, and a write has no effect. ``BRIDGE`` bit 1
-                                                        is set.
+                                                        data 0, with no wait state when the APB side already
+                                                        sees the core's reset flag at its setup phase, and
+                                                        otherwise in the cycle after the flag reaches it. A
+                                                        write has no effect. ``BRIDGE`` bit 1 is set.
 Core reset during a core register access                The access ends with ``apb_pslverr`` high, unless its
                                                         acknowledge reached the APB side before the reset
                                                         flag did. Either way the register holds its reset

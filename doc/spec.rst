@@ -11,9 +11,8 @@ The design is implemented flat, as one level with the top module ``saat_slice``,
 is planned at 59,250 cells, ten SRAM macros among them, which is the size of its first synthesis (see Size
 below).
 
-Release 2.0 (revision B) has the function of release 1.1. It is implemented from synthesis again on the
-outline, pins, macros, clocks, modes and limits of release 1.0, and it adds spare cells for later metal-only
-changes (see Spare cells). Release 1.1 is built from its own commit, ``fbb0acc``.
+This specification describes release 3.0. It is implemented from synthesis on the outline, pins, macros,
+clocks and modes given below, and it holds spare cells for later metal-only changes (see Spare cells).
 
 Clocks, modes and resets
 ------------------------
@@ -106,9 +105,10 @@ Accumulators
 ------------
 
 Each of the eight banks holds 2,048 documents in one 256x128 single-port SRAM. A word holds eight 15-bit scores
-in bits 119 to 0 (lane i in bits 15i+14 to 15i) and the query tag in bits 127 to 120. Each query gets a tag from
-1 to 255. A word whose tag differs from the query's reads as eight zero scores, and its write-back stores the
-query's tag and clears the other seven lanes. Tag 0 marks a cleared word and is never given to a query.
+in bits 119 to 0 (lane i in bits 15i+14 to 15i) and the query tag in bits 127 to 120. Queries get tags in order,
+empty queries too: 1 for the first after a core reset, then 2, 3 and so on, and 1 again after 255. A word whose
+tag differs from the query's reads as eight zero scores, and its write-back stores the query's tag and clears the
+other seven lanes. Tag 0 marks a cleared word and is never given to a query.
 
 After every core reset, and before tag 1 is given out again after tag 255, the slice sweeps every accumulator
 word to tag 0. The sweep writes one word per cycle in every bank and takes 256 cycles. It also clears the
@@ -149,11 +149,17 @@ The highest score that any document outside buckets t and above can reach is
 ``(n + 1) * 2^shift - 1 + B``, or B if no bucket below t is occupied (unseen documents have score 0). The query
 ends with reason bound if t is at least 1 and that score is below ``t * 2^shift``.
 
+A check is decided at most 52 cycles after its header is taken, counted as in Pipeline from cycle 0 with the
+header in the input buffer (cycle 9 when no posting is ahead of it). The bound rests on the input buffer, the
+two-entry operation buffer and the bank queue, which together hold at most 22 postings of one bank ahead of the
+header, and on the bank's rate of one posting every two cycles.
+
 The check does not stop the input. Postings taken while it is pending are still scored, and the trailer's
 postings count says how many were scored. The value of t at the decision is latched as the query's final t.
 For an end of stream or budget end, t is latched once every posting of the query has reached the counts.
-Admission compares with the latched value from then on, and the later scores can only move documents up, so
-every document at or above the final t is still sent.
+Admission compares each update with the t that a decision in the same cycle sees, and with the latched value
+once there is one. The later scores can only move documents up, so every document at or above the final t is
+still sent.
 
 Candidate list
 --------------
@@ -174,15 +180,17 @@ frozen into a drain context kept with that list, because the next query replaces
 Rebuild
 ~~~~~~~
 
-A lost candidate whose bucket is at or above the final t can leave a document out, or leave only an older score
-of it in the list. When the highest lost bucket is at or above the final t, the slice rebuilds the list from
-the accumulators before it closes it. The list is emptied and every document of the slice is read twice through
-the banks, four a cycle (4,096 beats a pass), as postings of impact 0, which change no score and no count. The
-first pass admits every document whose bucket is above the final t, which fits because fewer than k such
-documents existed at the decision and only the postings then in flight can add more. The second pass admits the documents at exactly the final t while entries are free. The
-trailer then sets ``rebuilt``, and sets ``overflow`` with ``lost`` equal to the final t only if a document of the
-second pass did not fit. A rebuild takes about 8,200 cycles, during which ``post_ready`` is low, and it is
-counted in ``REBUILDS``. After a rebuild every document appears once, with its final score.
+A lost candidate whose bucket is at or above the final t can leave a document out, or leave only an older score of
+it in the list. When the highest lost bucket is at or above the final t, the slice rebuilds the list from the
+accumulators before it closes it. The list is emptied and every document of the slice is read twice through the
+banks, four a cycle (4,096 beats a pass), as postings of impact 0. These change no score and no histogram count,
+and they are counted neither in ``POSTINGS`` nor in the trailer's postings. The first pass admits every document
+whose bucket is above the final t, which fits because fewer than k such documents existed at the decision and only
+the postings then in flight can add more. The second pass admits the documents at exactly the final t while
+entries are free. The trailer then sets ``rebuilt``, and sets ``overflow`` with ``lost`` equal to the final t only
+if a document of the second pass did not fit. A rebuild takes about 8,200 cycles and is counted in ``REBUILDS``.
+During each of its two passes ``post_ready`` is low. After a rebuild every document appears once, with its final
+score.
 
 Drain
 ~~~~~
@@ -223,15 +231,15 @@ A posting reaches the threshold check within 10 cycles of being taken when it me
 bank queue. It takes 6 or 7 cycles, which leaves three for pipeline registers on long wires. The testbench asserts this bound on
 the stage valid bits.
 
-A beat is taken only when every bank queue it needs has room for its lanes. Each queue takes up to four entries
-a cycle. A header beat places a marker in every queue, so that the termination check and the query's end wait
+A beat's lanes enter the bank queues only when every queue that they need has room for them. Each queue takes up
+to four entries a cycle. A header beat places a marker in every queue, so that the termination check and the query's end wait
 exactly for the postings that came before them.
 
 Throughput
 ----------
 
-The slice scores four postings a cycle over a uniform spread, defined here as full beats in which each group of
-eight consecutive postings covers every bank once. Each bank then gets one update every two cycles, which is its
+The slice scores four postings a cycle over a uniform spread, defined here as full beats of which each aligned
+pair covers every bank once, in any order. Each bank then gets one update every two cycles, which is its
 read-modify-write rate. The workload run of the testbench prints three figures:
 
 =================================== ============================================================================
@@ -258,12 +266,12 @@ at once with ``apb_pslverr`` high and read data 0, and an access that is waiting
 same way. The ring stages have no path to the other domains.
 
 The read-only core register ``STALLS`` at 0x128 counts the cycles in which a posting beat waits
-(``interface.rst``, Registers). It was added in release 1.1 and is part of the RTL from release 2.0. No port,
-clock, mode or other register changed with it. The posting input flags a cycle in which ``post_valid`` is high
-and its ready flop is low. The flag is taken from the flop rather than from ``post_ready``, which differs from it
-only during a core reset, when nothing is counted. The register bridge registers the flag with the other counter
-events and counts it beside them, so ``STALLS`` is reset and cleared with them. The APB slave passes core words
-up to 10 to the bridge, where release 1.0 stopped at 9.
+(``interface.rst``, Registers). The posting input flags a cycle in which ``post_valid`` is high and its ready flop
+is low. The flag is taken from the flop rather than from ``post_ready``, which differs from it only during a core
+reset, when nothing is counted. The register bridge registers the flag with the other counter events and counts
+it beside them, so ``STALLS`` is reset and cleared with them. A flop of its own, ``stalls_full``, is set at the
+edge at which the count reaches 0xFFFF_FFFF and then holds the increment off, so the compare with the count feeds
+only that flop and stays out of the counter's cycle. It is read as ``STATUS`` bit 4 and cleared with the count.
 
 Floorplan
 ---------
@@ -374,19 +382,20 @@ the same amount.
 Spare cells
 ~~~~~~~~~~~
 
-From release 2.0, groups of spare cells stand in every standard-cell region, so that a later change of function
-can be made in metal alone. ``flow/spares.tcl`` adds them after global placement and design repair, before
-legalization.
+Groups of spare cells stand in every standard-cell region, so that a later change of function can be made in metal
+alone. ``flow/spares.tcl`` adds them after global placement and design repair, before legalization.
 
 The groups stand on a grid of 9 columns by 6 rows over the core. Its pitch of 29.1 by 29.2 um divides the core
 into steps of 30 um or less. Each grid point is moved to the nearest row site within 15 um that lies outside
 the 2 um macro halos and outside the pin keep-outs, which reach 5 um around each port pin's point on the core
-edge. The two grid points over the candidate macros have no group, which leaves 52 groups. In run r18 every
+edge. The two grid points over the candidate macros have no group, which leaves 52 groups. In run r21 every
 standard-cell site lies within 20.8 um of a group.
 
 The cells of a group are placed in the rows nearest its point. The mix grows with the nearby flops, which are
 the flops of the register-heavy units (the register bridge, the query control and the bank queues of the
-crossbar) within 25 um of the point. Every spare cell is LVT (``_ASAP7_75t_L``).
+crossbar) within 25 um of the point. Every spare cell is LVT (``_ASAP7_75t_L``). The spare gates use x1 drives
+because the don't-use list bars the sub-unit drives, and a spare must meet the same rules as any cell that a
+metal change joins.
 
 .. list-table::
    :header-rows: 1
@@ -395,28 +404,28 @@ crossbar) within 25 um of the point. Every spare cell is LVT (``_ASAP7_75t_L``).
    * - Master
      - Cells in a group
      - Inputs on
-     - Cells in r18
+     - Cells
    * - ``SDFHx1``
      - 1, and 1 more for every 30 nearby flops, at most 8
      - tie-low
-     - 140
+     - 144
    * - ``BUFx4f``, ``BUFx2``
      - 1 each, and 1 more of each for every 100 nearby flops, at most 4 each
      - tie-low
-     - 76 each
+     - 77 each
    * - ``INVx1``
      - 2, or 4 beside 100 or more nearby flops
      - tie-low
-     - 132
-   * - ``NAND2xp5``, ``NOR2xp33``
+     - 134
+   * - ``NAND2x1``, ``NOR2x1``
      - 2 each, or 3 each beside 100 or more nearby flops
      - tie-high
-     - 118 each
-   * - ``AOI21xp5``, ``OAI21xp5``
+     - 119 each
+   * - ``AOI21x1``, ``OAI21x1``
      - 1 each, or 2 each beside 100 or more nearby flops
      - tie-high
-     - 66 each
-   * - ``AOI22xp5``, ``OAI22xp5``, ``NAND3xp33``, ``NOR3xp33``
+     - 67 each
+   * - ``AOI22x1``, ``OAI22x1``, ``NAND3x1``, ``NOR3x1``
      - 1 each
      - tie-high
      - 52 each
@@ -425,8 +434,8 @@ crossbar) within 25 um of the point. Every spare cell is LVT (``_ASAP7_75t_L``).
      - --
      - 52 each
 
-In r18, 14 groups stand beside 100 or more nearby flops. The 1,104 spare cells take 115.8 um\ :sup:`2`, 1.18% of
-the cell area, and raise the utilization after placement from 52.38% to 52.63%.
+In run r21, 15 of the 52 groups stand beside 100 or more nearby flops. The 1,116 spare cells take 145.8
+um\ :sup:`2`, 1.51% of the cell area, and raise the utilization after placement from 51.95% to 52.27%.
 
 A spare cell is named ``spare_C_R_TYPE_I``, where C and R are the grid column and row of its group, TYPE is its
 master without ``_ASAP7_75t_L`` and I counts the group's cells of that master from 0 (``spare_1_0_SDFHx1_7``).
@@ -546,7 +555,7 @@ every run                       ``STALLS`` is read with the other counters after
                                 without error reads ``STALLS`` while the sweep refuses the next first header
 =============================== ==================================================================================
 
-No run reaches the wrap at 32 bits.
+None of the twelve runs reaches the top of the count.
 
 The script ``tests/cases/stalls/run_faults.sh`` shows that the runs see such faults. It plants each patch of
 that folder in its own copy of ``rtl/``, builds the testbench with Verilator and runs the twelve runs on every
@@ -683,7 +692,7 @@ slice can do. It closes by induction with lemmas on the markers in flight in eve
 Every proof starts with the core reset asserted, so it covers every state that the slice can reach after a
 reset.
 
-On the RTL of release 2.0, which holds ``STALLS``, the same draw gives the same result, 30 of 30 and 18 of 20
-with the same two survivors, whose logic ``STALLS`` does not change. ``slot_write`` and ``rebuild_pass`` pass
-again on that RTL with their controls failing (run r19); ``rebuild_start`` was not run again. None of the drawn
-mutants falls in the ``STALLS`` logic, and the faults planted there are given under STALLS checks.
+On the RTL of release 3.0 the same draw gives the same result, 30 of 30 and 18 of 20 with the same two survivors
+(run r21). ``slot_write`` and ``rebuild_pass`` last passed with their controls failing on the RTL of release 2.0
+(run r19); ``rebuild_start`` was not run again. None of the drawn mutants falls in the ``STALLS`` logic, and the
+faults planted there are given under STALLS checks.
