@@ -134,7 +134,10 @@ Metal-only ECO 2
 
 The plan for ECO 2 (release 2.1, ``STALLS`` saturating and ``STATUS`` bit 4) was read against release 2.0's
 final database and its spare list before the patch was written. Figures are from the development build r20 and
-the clean builds of release 2.1 (``runs/index.rst``).
+the clean builds of release 2.1 (``runs/index.rst``). The ``eco2-*`` checks named below run at commit
+``148323f``, which builds the ECO 2 level; release 3.0 holds the change in ``rtl/``, and its saturation
+testbench, planted faults and proof run on the main design (``make saturation``, ``make saturation-faults``,
+``make saturation-proof``).
 
 .. list-table::
    :header-rows: 1
@@ -161,9 +164,10 @@ the clean builds of release 2.1 (``runs/index.rst``).
        register does not exist and a force on an output net is lost at the next edge. The saturation checks
        would then never reach the top.
      - serious
-     - A testbench of its own (``tests/eco2/``) loads the counter: a deposit in RTL runs, and in netlist runs a
-       force of each counter flop's D pin for one edge with scan enable low, names from the netlist and
-       polarity from the outputs at a count of 0. It fails unless it reads the loaded value back.
+     - A testbench of its own (``tests/eco2/`` at ``148323f``, now ``tests/saturation/``) loads the counter: a
+       deposit in RTL runs, and in netlist runs a force of each counter flop's D pin for one edge with scan
+       enable low, names from the netlist and polarity from the outputs at a count of 0. It fails unless it reads
+       the loaded value back.
      - ``make eco2-saturation`` on the RTL, ``1_synth.v`` and ``9_final.v``; the planted fault with the load
        skipped (``make eco2-faults``)
    * - E3
