@@ -100,35 +100,38 @@ Each clock has a tree of its own inside the block. The accumulator and candidate
 tree about 50 ps earlier than the registers that drive and take their data (see Clock structure in
 ``spec.rst``). The integrating level sees each clock port as one sink with the insertion delay below.
 
-The figures come from ``scripts/clock_report.tcl`` on the final layout of run r13 (``9_final.odb`` with the
-SPEF of each corner and the functional SDC). The insertion delay of a clock pin is its clock arrival taken
+The figures come from ``scripts/clock_report.tcl`` on the final layout of release 3.0, run r21 (``9_final.odb``
+with the SPEF of each corner and the functional SDC). The insertion delay of a clock pin is its clock arrival taken
 midway between the earliest and the latest, which removes the 5% OCV derates. It is counted from the clock
 edge at the port and includes the delay of the driving cell that the SDC puts on every input
 (``BUFx4_ASAP7_75t_R``). The skew of a group is its latest arrival less its earliest. The port row gives the
 arrival at the first cell behind the port, which is the driving cell's share of every figure below it.
 
-============ ====== ========= ====== ========= ========= ========= =========
-Clock        Corner Sinks     Count  Min (ps)  Mean (ps) Max (ps)  Skew (ps)
-============ ====== ========= ====== ========= ========= ========= =========
-``clk``      SS     port      1      27.5      27.5      27.5      0.0
-``clk``      SS     registers 10,992 252.3     276.9     292.7     40.4
-``clk``      SS     macros    10     194.1     202.6     212.9     18.8
-``clk``      FF     port      1      16.1      16.1      16.1      0.0
-``clk``      FF     registers 10,992 154.5     168.7     181.4     27.0
-``clk``      FF     macros    10     115.3     122.6     131.2     15.8
-``ring_clk`` SS     port      1      25.7      25.7      25.7      0.0
-``ring_clk`` SS     registers 532    283.1     288.6     291.4     8.3
-``ring_clk`` FF     port      1      13.9      13.9      13.9      0.0
-``ring_clk`` FF     registers 532    171.2     174.2     176.3     5.1
-``apb_clk``  SS     port      1      8.0       8.0       8.0       0.0
-``apb_clk``  SS     registers 51     65.3      67.7      71.9      6.6
-``apb_clk``  FF     port      1      4.6       4.6       4.6       0.0
-``apb_clk``  FF     registers 51     38.6      40.5      43.5      4.9
-============ ====== ========= ====== ========= ========= ========= =========
+============ ====== =========== ====== ========= ========= ========= =========
+Clock        Corner Sinks       Count  Min (ps)  Mean (ps) Max (ps)  Skew (ps)
+============ ====== =========== ====== ========= ========= ========= =========
+``clk``      SS     port        1      27.6      27.6      27.6      0.0
+``clk``      SS     registers   11,026 262.5     279.5     294.8     32.3
+``clk``      SS     spare flops 144    243.2     279.3     293.7     50.4
+``clk``      SS     macros      10     197.3     203.6     207.7     10.3
+``clk``      FF     port        1      16.0      16.0      16.0      0.0
+``clk``      FF     registers   11,026 155.7     170.1     183.1     27.4
+``clk``      FF     spare flops 144    148.4     170.5     179.9     31.5
+``clk``      FF     macros      10     117.4     123.4     131.7     14.3
+``ring_clk`` SS     port        1      26.2      26.2      26.2      0.0
+``ring_clk`` SS     registers   532    291.0     297.5     299.8     8.8
+``ring_clk`` FF     port        1      14.2      14.2      14.2      0.0
+``ring_clk`` FF     registers   532    176.8     180.3     182.0     5.2
+``apb_clk``  SS     port        1      7.2       7.2       7.2       0.0
+``apb_clk``  SS     registers   51     64.5      67.4      72.1      7.6
+``apb_clk``  FF     port        1      4.0       4.0       4.0       0.0
+``apb_clk``  FF     registers   51     37.8      40.1      43.6      5.8
+============ ====== =========== ====== ========= ========= ========= =========
 
-``ring_clk`` and ``apb_clk`` reach no macro. The macro skew is taken over all ten macros, each of which is timed
-against its own registers. Against them the flow measured a lead of 38.2 to 56.7 ps at FF on the same layout
-(``macro_lead_ff_ps`` in the final summary of r13). The macro rows rest on the clock pin capacitance of the
+``ring_clk`` and ``apb_clk`` reach no macro. The spare flops hang on the ungated ``clk`` tree and feed no path
+until a metal change joins them. The macro skew is taken over all ten macros, each of which is timed
+against its own registers. Against them the flow measured a lead of 37.3 to 54.9 ps at FF on the same layout
+(``macro_lead_ff_ps`` in the final summary of r21). The macro rows rest on the clock pin capacitance of the
 kit's fakeram models, whose Liberty is typical only, and are estimates in that respect.
 
 Run the report on any final layout, one corner in each session, for example at SS:
@@ -206,17 +209,25 @@ are meant for the flow.
 Scan
 ----
 
-Every flop is a scan flop. The chains start at ``scan_in`` and end at ``scan_out`` of the same index:
+Every flop is a scan flop but the spare flops. The chains start at ``scan_in`` and end at ``scan_out`` of the
+same index. Lengths are those of release 3.0 (``reports/scan_chains.txt`` of run r21):
 
-======== ============ ============== ================================
-Chain    Clock        Length (flops) Flops
-======== ============ ============== ================================
-0 to 11  ``clk``      916 each       core domain
-12       ``ring_clk`` 532            ring domain
-13       ``apb_clk``  51             APB domain
-======== ============ ============== ================================
+======== ============ ============== ========
+Chain    Clock        Length (flops) Inverts
+======== ============ ============== ========
+0        ``clk``      918            no
+1 to 5   ``clk``      919 each       yes
+6, 7     ``clk``      918 each       no
+8        ``clk``      920            no
+9        ``clk``      918            no
+10       ``clk``      919            yes
+11       ``clk``      920            no
+12       ``ring_clk`` 532            no
+13       ``apb_clk``  51             yes
+======== ============ ============== ========
 
-Every scan flop passes its scan input to an inverted output, so a chain of odd length (chain 13) inverts.
+Chains 0 to 11 hold the core domain, chain 12 the ring domain and chain 13 the APB domain. Every scan flop
+passes its scan input to an inverted output, so a chain of odd length inverts.
 
 To shift:
 
@@ -226,12 +237,12 @@ To shift:
 #. Run ``clk``, ``ring_clk`` and ``apb_clk`` at 10 ns. Change ``scan_in`` after the falling edge and sample
    ``scan_out`` before the rising edge. The ``shift`` SDC gives each scan port 4 ns (40% of the period) in its
    own domain.
-#. A bit applied to a chain of n flops appears at its ``scan_out`` after n rising edges. The longest chain
-   needs 916 cycles (9.16 us) to load.
+#. A bit applied to a chain of n flops appears at its ``scan_out`` after n rising edges. The longest chains
+   (8 and 11) need 920 cycles (9.20 us) to load.
 #. Before functional use, set both test controls low with the clocks stopped and reset every domain.
 
 The project verifies shift alone. A shift simulation through every chain of the final netlist passed on run
-r13. Capture, with ``scan_enable`` low in test mode, is neither timed nor simulated.
+r21. Capture, with ``scan_enable`` low in test mode, is neither timed nor simulated.
 
 Power
 -----
@@ -242,14 +253,14 @@ to every strap from the layer above.
 
 The specification gives this block 2.5% of static IR drop on each rail, taking 3.0 mW for each accumulator
 macro and 0.8 mW for each candidate macro. The share is measured with ideal supplies at the block's M9 pins, so
-the drop of the integrating level's grid down to those pins adds to it and must be budgeted at that level. Run
-r13 used 0.97% on VDD (6.8 mV, at a clock buffer in the middle band) and 1.26% on VSS (8.8 mV). The block drew
-94.8 mW at TT on the testbench's workload in the same run.
+the drop of the integrating level's grid down to those pins adds to it and must be budgeted at that level.
+Release 3.0 (run r21) uses 1.40% on VDD (9.8 mV) and 1.35% on VSS (9.5 mV). The block draws 95.4 mW at TT on
+the testbench's workload in the same run; the macros' share rests on the figures above and is an estimate.
 
 Spare cells and metal-only changes
 ----------------------------------
 
-From release 2.0 the block holds 52 groups of spare cells, 1,104 cells in run r18, so that a later change of
+The block holds 52 groups of spare cells, 1,116 cells in release 3.0 (run r21), so that a later change of
 function can be made in metal alone. Their placement and mix are given in ``spec.rst`` (Spare cells).
 ``build/saat_slice/reports/spares.txt`` lists each group with its grid column and row, its point in um and the
 number of register-heavy flops around it, and it gives the count of each master. ``make spare-coverage`` also
@@ -265,7 +276,7 @@ Tie-low net of a group        ``spare_C_R_tie_lo``
 ============================= ======================================================================
 
 Flops, buffers and inverters have their inputs on the tie-low net, and the other gates on the tie-high net.
-Every output is unconnected. The gates, the tie cells and the tie nets are don't-touch. The 140 spare flops are
+Every output is unconnected. The gates, the tie cells and the tie nets are don't-touch. The 144 spare flops are
 on no scan chain, so the chain lengths in Scan do not count them.
 
 To use a spare gate, join its inputs and output to the logic in metal and cut the tie connections of the pins
@@ -279,23 +290,17 @@ clock, because the flop would then be clocked in the wrong domain or outside its
 
 Leave the placement and every base layer as built. The change's frozen table in sign-off must keep the ports,
 pins, pin order, outline, placement, clock tree and base layers, with an exception only for each moved clock
-sink. Before you plan a change on the spares, note that they would carry only 98 of the 442 cells of ECO 1's
+sink. Before you plan a change on the spares, note that they would carry only 97 of the 442 cells of ECO 1's
 patch (``spec.rst``, Spare cells).
 
-Release 2.1 is release 2.0 with ECO 2, the first such change. It joins 36 spares in four groups beside the
-register bridge (``eco/eco2_patch.txt``); its flop stays on the ``clk`` leaf it was placed on, so its frozen
-table has no exception. Its database lists the spares in use in
-``build/saat_slice_eco2/reports/eco2_spares_used.txt`` (name, master, driven net), and
-``build/saat_slice_eco2/reports/spares_left.txt`` gives what is left by group. After ECO 2 the two register
-groups beside the bridge (``1_0`` and ``2_0``) hold only flops, buffers and inverters. The used flop is on no
-scan chain, so its fault sites and those of the gates seen only through it are not scan-tested
-(``build/saat_slice_eco2/reports/scan_check.txt``).
+Release 2.1 made the first such change, ECO 2, on release 2.0's spares (``eco/eco2_patch.txt``, run at commit
+``148323f``). Release 3.0 holds that change in its RTL, so all of its spares are free.
 
 Open items
 ----------
 
-* Sign-off passes on run r13, but the project's layer RC correlation check does not, so the block is not
-  signed off as the statement of work defines it (``README.md``).
+* Sign-off passes on release 3.0 (run r21), but the project's layer RC correlation check does not, so the
+  block is not signed off as the statement of work defines it (``README.md``).
 * Scan capture is neither timed nor simulated, and the timing models cover the ``func`` mode only.
 * The fakeram macros have typical-only Liberty, which the SDC derates by 10% in place of 5%. Timing at the
   macro pins rests on it.

@@ -316,6 +316,29 @@ their delay most (a median signed error of -22.2% against the extraction and
 -4.6% against the split, by the report's fanout table). None of the misses
 changed, and the ``layer_rc`` row of ``signoff/pending`` gives these figures.
 
+Release 3.0 (run r21)
+---------------------
+
+The same check on the final database and SS SPEF of run r21, the layout of release 3.0, compared all 6,815
+routed signal nets over 20 um, with 60,965 driver-load pairs, and left none out. The per-net error is 21.3% at
+the median and 44.6% at the 95th percentile, and the measured wire delay factor is 1.0650. Four layer lines
+fail:
+
+=====  ===========  ===========  ==========  ==========  ======
+Layer  Wire R       C            Routed R    Wire (um)   Result
+=====  ===========  ===========  ==========  ==========  ======
+M2     -0.1%        +3.0%        +18.2%      89,589      fails
+M3     -0.2%        -0.5%        +2.2%       165,924     passes
+M4     +0.1%        -0.8%        -5.8%       112,844     fails
+M5     +0.0%        +1.7%        -0.4%       47,029      passes
+M6     +0.0%        -0.6%        -0.1%       102,063     passes
+M7     -0.0%        -9.8%        -3.2%       961         fails
+=====  ===========  ===========  ==========  ==========  ======
+
+The wire values hold within 3% but for M7's capacitance, which rests on 33 straight segments. The route
+overheads of M2 and M4, fitted on r11, no longer match this layout's detailed routes, and the delay error stays
+where the three attempts left it.
+
 Summary of the attempts
 -----------------------
 

@@ -467,9 +467,9 @@ it failing on a broken copy of the database.
 ``make spare-coverage`` (``scripts/spare_coverage.py``) shows how far the spares would carry a change like
 ECO 1. It maps each of the 442 cells of ECO 1's patch, taken from release 1.1's build, by a recipe onto the
 free spares within 25 um of the cell's position in release 1.1, and it checks every recipe against the
-Liberty functions. On the placed database of r18, 98 of the 442 cells find their spares, 17 of the 33 flops
-among them. By the recipes the whole patch takes 744 spare cells, and it needs more NOR2, INV and OAI22 cells
-than the block holds, so a change of ECO 1's size cannot be made in metal alone.
+Liberty functions. On the final database of r21, 97 of the 442 cells find their spares, 17 of the 33 flops
+among them. By the recipes the whole patch takes 744 spare cells (run r18), more than the groups near it hold,
+so a change of ECO 1's size cannot be made in metal alone.
 
 Scan
 ----
