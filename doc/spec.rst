@@ -555,12 +555,20 @@ every run                       ``STALLS`` is read with the other counters after
                                 without error reads ``STALLS`` while the sweep refuses the next first header
 =============================== ==================================================================================
 
-None of the twelve runs reaches the top of the count.
+None of the twelve runs reaches the top of the count, so the saturation has a testbench of its own
+(``tests/saturation/``, ``make saturation``). It loads the counter near its top, by a deposit in the RTL and by a
+one-edge force of each counter flop's D pin with scan enable low in ``1_synth.v`` and ``9_final.v``, and checks
+the last increments, the held value, ``STATUS`` bit 4, a clear at the top, a clear and a counted edge at one edge,
+the first core access after a clear and a core reset at the top. ``make saturation-faults`` plants seven faults
+in copies of the sources (among them release 2.0's wrapping bridge), each of which the testbench must catch, and
+``tests/proofs/run.sh`` proves on z3 that the count never wraps and never falls but by a clear or a core reset,
+and that bit 4 equals the flag.
 
 The script ``tests/cases/stalls/run_faults.sh`` shows that the runs see such faults. It plants each patch of
 that folder in its own copy of ``rtl/``, builds the testbench with Verilator and runs the twelve runs on every
 copy. The script fails unless every run passes on the unchanged copy and at least one run fails on each fault.
-Give it a work folder as its argument. With four copies built at once it takes about four minutes. These are
+Give it a work folder as its argument. With two copies built at once it took 11 minutes on the sources of
+release 3.0. These are
 the faults and the runs that fail on them:
 
 =========================== ===================================================== ===========================
