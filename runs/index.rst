@@ -198,6 +198,16 @@ stages that measure them; a dash means that the stage was not reached.
      - 70,455
      - 10,136
      - `r20-release-2.1.rst`
+   * - r21
+     - SIGNOFF PASS of release 3.0, laid out anew from synthesis: release 2.1's ``STALLS`` saturation in the RTL, admission against the t that a bound end latches, spare gates of x1 drives; own checks pass but the layer RC correlation (listed); stage margin with its per-endpoint part passes
+     - +18.7
+     - 0.0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 69,669
+     - 9,979
+     - `r21-release-3.0.rst`
 
 RTL freeze
 ----------
@@ -229,3 +239,5 @@ inside a die of 266.60 x 179.18 um with the flow's pin margin of 2.16 um.
 
 Revision B (release 2.0) changes ``rtl/`` once more, at commit ``0167114``, which takes ``STALLS`` of ECO 1 into
 the RTL. The outline stays sized from the frozen figures above, and the spare cells come on top of them.
+Release 3.0 changes ``rtl/`` at commits ``f0cbeb4`` (admission against the t that a decision latches) and
+``4135d85`` (release 2.1's ``STALLS`` saturation), on the same outline.
