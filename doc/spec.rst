@@ -701,6 +701,6 @@ Every proof starts with the core reset asserted, so it covers every state that t
 reset.
 
 On the RTL of release 3.0 the same draw gives the same result, 30 of 30 and 18 of 20 with the same two survivors
-(run r21). ``slot_write`` and ``rebuild_pass`` last passed with their controls failing on the RTL of release 2.0
-(run r19); ``rebuild_start`` was not run again. None of the drawn mutants falls in the ``STALLS`` logic, and the
+(run r21). ``slot_write`` and ``rebuild_pass`` pass on that RTL with their controls failing; ``rebuild_start``
+was not run again. None of the drawn mutants falls in the ``STALLS`` logic, and the
 faults planted there are given under STALLS checks.

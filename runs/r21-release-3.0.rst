@@ -216,6 +216,7 @@ What failed or went unchecked
   values fails at time 0 on the crossbar's assertion on uncontended postings; the same run passes in the
   bench of ``design.json``. The saturation checks do not judge it, and its cause was not found.
 - The planted ``STALLS`` fault ``clear_late`` is caught by one bench run only (``test=apb``).
-- The proofs ``slot_write``, ``rebuild_pass`` and ``rebuild_start`` were not run again on release 3.0's RTL.
+- The proof ``rebuild_start`` was not run again on release 3.0's RTL; ``slot_write`` and ``rebuild_pass`` pass
+  on it with their controls failing (``tests/proofs/run.sh``, after the release run).
 - The per-endpoint loss from the clock tree to sign-off, 25.2 ps at the 95th percentile, is within the clock
   tree's margin of 40 ps and would not meet 20 ps.

@@ -3,7 +3,7 @@
 # Usage: tests/proofs/run.sh [WORK_DIR] [PROOF...]
 # PROOF is slot_write, rebuild_pass, rebuild_start or stalls_saturation; all run when none
 # is named. Each proof has a control, a change that does alter what the proof covers, which
-# must fail. stalls_saturation reads the ECO 2 RTL from ECO2_RTL (make eco2-sources).
+# must fail.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 

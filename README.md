@@ -153,10 +153,12 @@ statement of work mapped to bench runs (`doc/spec.rst`, Verification).
 
 Open:
 
-- Layer RC correlation (`layer_rc`): per-net median 21.3% and 95th percentile 44.6% over all 6,815 nets of r21's final database, against 5% and 15%, and M2, M4 and M7 miss their layer limits. The causes are the extraction's coupling capacitance on the far
-  node of each segment, the router's pin chaining on nets of more than 10 loads, and the spread of coupling
-  between nets of one layer (`doc/layer_rc.rst`). The fit (`make layer-rc-fit`) has the same hazard of dropped
-  pins on a database from r15 on and was not run again; the present values were fitted on r11.
+- Layer RC correlation (`layer_rc`): per-net median 21.3% and 95th percentile 44.6% over all 6,815 nets of r21's
+  final database, against 5% and 15%, and M2, M4 and M7 miss their layer limits. The causes are the extraction's
+  coupling capacitance on the far node of each segment, the router's pin chaining on nets of more than 10 loads,
+  and the spread of coupling between nets of one layer (`doc/layer_rc.rst`). The fit (`make layer-rc-fit`) has
+  the same hazard of dropped pins on a database from r15 on and was not run again; the present values were fitted
+  on r11.
 - The bench's second new stream, a bound below the true gain, passes on the old admission as well, so it does
   not reproduce the loss reported for that case; the first stream is the one that shows the fault.
 - The saturation testbench reaches inside the design, so it runs as a project check and not in sign-off's bench
@@ -173,7 +175,8 @@ Open:
 - The mutant check of `signoff` lists mutants 102 and 109 as survivors, since its own one-minute proof cannot
   decide them. `tests/proofs/run.sh` proves 109 equivalent (`slot_write`). Mutant 102 rests on
   `rebuild_pass`; `rebuild_start` passed on Yices but stays undecided on z3, so it is not proved
-  (`doc/spec.rst`, Verification). These proofs last ran on the RTL of release 2.0 (run r19).
+  (`doc/spec.rst`, Verification). `slot_write` and `rebuild_pass` pass on release 3.0's RTL; `rebuild_start` was
+  not run again.
 - Hold from `ring_rst_n` to its synchroniser has 3.7 ps at FF in `shift`, the block's thinnest hold margin.
 - Scan capture is neither timed nor simulated; the timing models cover the functional mode only
   (`doc/integration.rst`).
