@@ -1939,6 +1939,34 @@ module saat_tb;
     shift_unknown = 0;
   endtask
 
+  // Core reset while a drain reads its candidate list: a query whose drain sends many
+  // candidates, reset a number of cycles after its first result beat is taken, then a
+  // query with candidates whose results must hold no entry of the list read before the reset
+  task automatic core_reset_in_drain(int offset, int ready);
+    int ids[$];
+    longint beats_before;
+    longint start;
+    ready_mode = ready;
+    ready_percent = 50;
+    balanced_ids(ids, 512, 0);
+    segmented_query(ids, 64, 4);
+    wait_post_idle();
+    beats_before = result_beats;
+    start = cycle;
+    while (result_beats == beats_before && cycle - start < 20000) @(posedge clk);
+    if (result_beats == beats_before) fail("resets: no result beat within 20000 cycles of the drained query");
+    wait_cycles(offset);
+    core_hold = 64;
+    while (!core_in_reset) @(posedge clk);
+    if (verbose) note($sformatf("resets: core reset %0d cycles into a drain, %0d beats of it taken", offset,
+                                result_beats - beats_before));
+    ready_mode = ReadyHigh;
+    wait_core_up();
+    balanced_ids(ids, 256, 0);
+    segmented_query(ids, 16, 4);
+    wait_quiet();
+  endtask
+
   task automatic test_resets();
     int ids[$];
     bit [31:0] value;
@@ -2118,6 +2146,11 @@ module saat_tb;
     balanced_ids(ids, 256, 0);
     segmented_query(ids, 16, 4);
     wait_quiet();
+
+    // Core reset in each of the first cycles of a drain, with result_ready high and at random
+    note("resets: core reset of 64 cycles in each of the first 12 cycles of a drain");
+    for (int offset = 0; offset < 12; offset++) core_reset_in_drain(offset, (offset % 2 == 0) ? ReadyHigh : ReadyRandom);
+    check_counters("after the drain resets");
 
     // Core reset started in each cycle of a core register write
     note("resets: core reset of 64 cycles started in each cycle of a SHIFT write, release included");
