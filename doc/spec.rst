@@ -639,7 +639,7 @@ The table maps each reset case to the run and the step of it that covers the cas
      - During a query and APB accesses.
    * - Core reset during a drain
      - ``test=resets``, every seed
-     - A query of 512 postings with k 64 is reset 0 to 11 cycles after the first beat of its results is taken,
+     - A query of 512 postings with k 64 is reset 0 to 31 cycles after the first beat of its results is taken,
        with ``result_ready`` high in even passes and high in half the cycles at random in odd ones. The query
        after each reset, of 256 postings with k 16, must give exactly its own candidates and trailer, so that
        no entry of the candidate word read before the reset reaches the result port.

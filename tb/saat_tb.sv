@@ -2148,8 +2148,8 @@ module saat_tb;
     wait_quiet();
 
     // Core reset in each of the first cycles of a drain, with result_ready high and at random
-    note("resets: core reset of 64 cycles in each of the first 12 cycles of a drain");
-    for (int offset = 0; offset < 12; offset++) core_reset_in_drain(offset, (offset % 2 == 0) ? ReadyHigh : ReadyRandom);
+    note("resets: core reset of 64 cycles in each of the first 32 cycles of a drain");
+    for (int offset = 0; offset < 32; offset++) core_reset_in_drain(offset, (offset % 2 == 0) ? ReadyHigh : ReadyRandom);
     check_counters("after the drain resets");
 
     // Core reset started in each cycle of a core register write
