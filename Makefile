@@ -474,9 +474,13 @@ saturation-proof:
 	tests/proofs/run.sh $(BUILD)/proofs stalls_saturation
 
 # STALLS faults planted in copies of the RTL, each of which the bench must catch
-.PHONY: stalls-faults
+.PHONY: stalls-faults drain-faults
 stalls-faults:
-	tests/cases/stalls/run_faults.sh $(BUILD)/stalls_faults
+	tests/cases/run_bench_faults.sh tests/cases/stalls $(BUILD)/stalls_faults
+
+# Lost resets of the drain's read pipeline, each of which the bench must catch
+drain-faults:
+	tests/cases/run_bench_faults.sh tests/cases/drain $(BUILD)/drain_faults
 
 # Placed design check, and the check on broken copies of the placed design
 .PHONY: check-faults

@@ -564,12 +564,11 @@ in copies of the sources (among them release 2.0's wrapping bridge), each of whi
 ``tests/proofs/run.sh`` proves on z3 that the count never wraps and never falls but by a clear or a core reset,
 and that bit 4 equals the flag.
 
-The script ``tests/cases/stalls/run_faults.sh`` shows that the runs see such faults. It plants each patch of
-that folder in its own copy of ``rtl/``, builds the testbench with Verilator and runs the twelve runs on every
-copy. The script fails unless every run passes on the unchanged copy and at least one run fails on each fault.
-Give it a work folder as its argument. With two copies built at once it took 11 minutes on the sources of
-release 3.0. These are
-the faults and the runs that fail on them:
+``make stalls-faults`` shows that the runs see such faults. It runs ``tests/cases/run_bench_faults.sh`` on
+``tests/cases/stalls``, which plants each patch of that folder in its own copy of ``rtl/``, builds the testbench
+with Verilator and runs the twelve runs on every copy. The script fails unless every run passes on the unchanged
+copy and at least one run fails on each fault. With two copies built at once it took 11 minutes on the sources
+of release 3.0. These are the faults and the runs that fail on them:
 
 =========================== ===================================================== ===========================
 Patch                       Fault                                                 Failing runs
@@ -665,6 +664,19 @@ The table maps each reset case to the run and the step of it that covers the cas
 A random start is made with Verilator's ``+verilator+rand+reset+2`` and a seed of the run's own, which fill
 every flop and memory of the slice with random values. The testbench prints the first result and ring outputs
 it sees, so that you can tell one start from another.
+
+The step of a core reset during a drain is measured by three planted faults in ``tests/cases/drain``, each the
+lost reset of one flag of the drain's read pipeline in ``rtl/result_drain.sv``: ``read_q`` (a read is under way),
+``land_q`` (a word lands) and ``held_q`` (a word waits for the entry hold register). A flag that keeps its value
+through the reset lets the word at the candidate memory's output be taken into the hold register after the
+reset, and its entries are sent in the first bucket of the next query. ``make drain-faults``, which CI runs,
+applies ``tests/cases/run_bench_faults.sh`` to that folder. On the present bench every run passes on the
+unchanged RTL and the three ``test=resets`` runs fail on each fault, each with candidates of a bucket that no
+scored posting reached (3.5 minutes with four copies built at once). With the bench of release 3.0, which
+had no such step, all twelve runs pass on each of the three faults and the script fails. ``land_q`` is high
+for one cycle as each word lands, so few passes of the step reset the core in such a cycle: with 12 passes
+no run failed on its fault; with 32 all three fail, and in seed 1 one pass of the 32 resets the core in such a
+cycle.
 
 Mutants
 ~~~~~~~

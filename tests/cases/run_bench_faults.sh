@@ -1,31 +1,39 @@
 #!/usr/bin/env bash
-# STALLS timing faults against the testbench
-# Usage: tests/cases/stalls/run_faults.sh [WORK_DIR]
-# Each *.patch here plants one fault in a copy of rtl/. The bench runs of design.json
-# must all pass on the clean copy and at least one must fail on every fault.
+# Planted faults against the testbench
+# Usage: tests/cases/run_bench_faults.sh CASES_DIR [WORK_DIR]
+# Each *.patch in CASES_DIR plants one fault in a copy of rtl/. The bench runs of
+# design.json must all pass on the clean copy and at least one must fail on every fault.
+# The folder's name labels the output (tests/cases/stalls gives "STALLS FAULTS").
 # BENCH_DIR selects another copy of tb/ (default tb), OPT the C++ optimisation (default -O0)
 # and JOBS the number of cases built at once (default 4).
 set -uo pipefail
-cd "$(dirname "$0")/../../.."
+if [ $# -lt 1 ] || [ ! -d "$1" ]; then
+  echo "bench_faults: no case folder given or found: ${1:-}"
+  echo "BENCH FAULTS: FAIL"
+  exit 1
+fi
+cases_dir=$(cd "$1" && pwd)
+label=$(basename "$cases_dir")
+title="${label^^} FAULTS"
+work=$(realpath -m "${2:-$(mktemp -d -t "${label}_faults.XXXXXX")}")
+cd "$(dirname "$0")/../.."
 root=$PWD
-cases_dir=$root/tests/cases/stalls
-work=${1:-$(mktemp -d -t stalls_faults.XXXXXX)}
 bench_dir=${BENCH_DIR:-tb}
 opt=${OPT:--O0}
 jobs=${JOBS:-4}
 mkdir -p "$work"
-echo "stalls_faults: work folder $work, bench from $bench_dir"
+echo "${label}_faults: work folder $work, bench from $bench_dir"
 
 for tool in verilator jq patch make; do
   if ! command -v $tool > /dev/null; then
-    echo "stalls_faults: $tool not found"
-    echo "STALLS FAULTS: FAIL"
+    echo "${label}_faults: $tool not found"
+    echo "$title: FAIL"
     exit 1
   fi
 done
 if [ ! -f design.json ] || ! ls "$cases_dir"/*.patch > /dev/null 2>&1; then
-  echo "stalls_faults: design.json or the fault patches not found"
-  echo "STALLS FAULTS: FAIL"
+  echo "${label}_faults: design.json or the fault patches not found"
+  echo "$title: FAIL"
   exit 1
 fi
 limit=$(jq -r '.bench.seconds' design.json)
@@ -97,7 +105,7 @@ for patch in "$cases_dir"/*.patch; do
 done
 for i in "${!names[@]}"; do
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
-  echo "stalls_faults: building and running ${names[$i]}"
+  echo "${label}_faults: building and running ${names[$i]}"
   run_case "${names[$i]}" "${patches[$i]}" &
 done
 wait
@@ -117,11 +125,11 @@ for name in "${names[@]}"; do
   else
     result=CAUGHT
   fi
-  printf 'stalls_faults: %-24s %-10s %s\n' "$name" "$result" "${verdict#*: }"
+  printf '%s_faults: %-24s %-10s %s\n' "$label" "$name" "$result" "${verdict#*: }"
   grep '^FAIL' "$work/$name/runs" 2>/dev/null | sed 's/^/    /'
 done
 if [ $bad -ne 0 ]; then
-  echo "STALLS FAULTS: FAIL"
+  echo "$title: FAIL"
   exit 1
 fi
-echo "STALLS FAULTS: PASS"
+echo "$title: PASS"
