@@ -208,6 +208,16 @@ stages that measure them; a dash means that the stage was not reached.
      - 69,669
      - 9,979
      - `r21-release-3.0.rst`
+   * - r22
+     - SIGNOFF PASS of release 3.0 rebuilt from a clean checkout of ``dccb44a`` (the same 15 stage files as r21), signed off with the bench that resets the core during a drain (``8de5d70``); own checks pass but the layer RC correlation (listed); stage margin passes
+     - +18.7
+     - 0.0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 69,669
+     - 9,979
+     - `r22-drain-resets.rst`
 
 RTL freeze
 ----------

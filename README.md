@@ -30,6 +30,13 @@ SIGNOFF PASS with the same recorded figures, every own check passing but the lay
 margin passing. Every figure below comes from run r21 (`runs/r21-release-3.0.rst`); the column of release 2.1 gives
 run r20's figures for comparison.
 
+Since release 3.0 only the bench, its fault cases and documents have changed: the resets run also resets the core
+during a drain (below). Run r22, one clean `make signoff THREADS=8` of `dccb44a` on a machine with no earlier
+build, with the checkout brought to `8de5d70` before its sign-off step, rebuilt the same 15 stage files as r21
+(`runs/r21-checksums.txt`) and gave **SIGNOFF PASS** (28 checks) with r21's figures, the new bench passing on the
+RTL, `1_synth.v` and `9_final.v`, every own check passing but the layer RC correlation, and the stage margin
+passing (`runs/r22-drain-resets.rst`). CI passed 8 of 8 steps on `8de5d70`.
+
 **The block is not signed off under the statement of work.** Sign-off gives SIGNOFF PASS, but the statement of
 work signs a design off only when the project's own checks pass as well, and the layer RC correlation misses its
 limits (`layer_rc` in `signoff/pending`, `doc/layer_rc.rst`). Every other own check passes.
@@ -44,7 +51,7 @@ limits (`layer_rc` in `signoff/pending`, `doc/layer_rc.rst`). Every other own ch
 | Instances | about 50,000 (statement of work); at most 100,000 synthesized cells (limits) | 59,052 synthesized; 69,669 placed | 59,186 (release 2.0), 59,420 (patched RTL); 70,455 placed |
 | Outline | die 47,300 to 47,800 um2 | 266.60 x 179.28 um (47,796 um2), utilization 52.27% after placement | the same |
 | Throughput | `postings_per_kcycle` at least 4,000 | 4,000 (random IDs 3,326; back-to-back queries 3,906) | the same |
-| Bench | every run passes; coverage 90% of lines and branches | 12 runs pass on the RTL, `1_synth.v` and `9_final.v`; 99.3% of lines, 98.0% of branches | 12 runs; 99.3%, 98.0% |
+| Bench | every run passes; coverage 90% of lines and branches | 12 runs pass on the RTL, `1_synth.v` and `9_final.v`, also with the drain reset step (r22); 99.3% of lines, 98.0% of branches | 12 runs; 99.3%, 98.0% |
 | Saturation | load near the top, every case of the change | own testbench passes on the RTL, `1_synth.v` and `9_final.v`; 7 of 7 planted faults caught; proof (z3) | the same on the ECO level |
 | Mutants | 85% of all, 70% in control logic | 30 of 30, 18 of 20 in control logic (survivors 102 and 109) | the same |
 | Equivalence | final netlist equal to the synthesized one | pass | pass |
@@ -132,6 +139,14 @@ change is made.
 
 ## Closed and open
 
+Closed after release 3.0, in the bench alone (the design and its layout are release 3.0's):
+
+- A core reset during a drain: `test=resets` resets the core in each of the first 32 cycles of a drain and then
+  checks a whole query. A flag of the drain's read pipeline (`read_q`, `land_q`, `held_q` in
+  `rtl/result_drain.sv`) that lost its reset let an entry of the candidate word read before the reset reach the
+  result port in the next query, and passed every run before; each of the three now fails the three
+  `test=resets` runs, and `make drain-faults` (in CI) plants them and fails if any passes.
+
 Closed in release 3.0:
 
 - The bound end: admission against the t that the decision latches, in every cycle before the latch, with the
@@ -169,6 +184,9 @@ Open:
   passes in the bench of `design.json`. The saturation checks do not judge that run, and its cause was not
   found.
 - Planted fault `clear_late` is caught by one bench run only (`test=apb`).
+- The lost reset of `land_q` is caught by a thin margin: `land_q` is high for one cycle as each word lands, and
+  in `test=resets` seed 1 one of the 32 drain resets falls in such a cycle (counted on a copy of the RTL with a
+  print added; seeds 2 and 3 were not counted). With 12 passes it passed every run.
 - None of the mutants that sign-off draws falls in the `STALLS` logic, so only the planted faults
   (`make stalls-faults`, `make saturation-faults`) measure the bench there.
 - Spare coverage of a change the size of ECO 1 stays low (above).
@@ -190,13 +208,14 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off of the sources, bench, coverage and mutants, the saturation proof, testbench (RTL) and planted faults, the flow through placement, the early sign-off of the placed database and the placed-design check |
+| `bash .ci/run` | the test command: sign-off of the sources, bench, coverage and mutants, the saturation proof, testbench (RTL) and planted faults, the planted drain reset faults, the flow through placement, the early sign-off of the placed database and the placed-design check |
 | `make place` | platform set-up, synthesis, floorplan, power grid and placement with the spare cells into `build/saat_slice/` |
 | `make check` | holds the placed database to the floorplan, outline, pin plan and scan targets; `make check-faults` shows it fail on a grown die and a moved ring pin |
 | `make signoff` | builds release 3.0 to GDS with its ECO stage, runs `signoff run --record` on `signoff/saat_slice.toml`, the project's own checks and the stage margin (150 minutes at `THREADS=8` for r21b, with the release run and CI beside it) |
 | `make saturation`, `make saturation-faults`, `make saturation-proof` | the saturation testbench on the RTL, `1_synth.v` and `9_final.v`, the seven planted faults, and the proof |
 | `make spare-check`, `make spare-coverage` | hold the spares of the final database to the placed list, and map ECO 1's patch onto them (`build/saat_slice/reports/spare_coverage.txt`) |
 | `make stalls-faults` | plants seven one-cycle faults of `STALLS` in copies of the RTL and runs the bench on each; every fault must be caught |
+| `make drain-faults` | plants the lost resets of the drain's three read-pipeline flags (`tests/cases/drain`) in copies of the RTL and runs the bench on each; every fault must be caught |
 | `make stage-margin` | the stage costs of a signed-off build (`make stage-costs`), then the routing-stage margin check with its per-endpoint part (`doc/margins.rst`) |
 | `make checksums` | the SHA-256 of every stage output, for comparing two builds |
 | `make eco` | the ECO stage: repairs the routed database on its extraction into `8_eco.odb`, rerouting only the changed nets; `make eco-check` compares every net's wiring with `8_route.odb` |
