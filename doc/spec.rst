@@ -672,11 +672,9 @@ through the reset lets the word at the candidate memory's output be taken into t
 reset, and its entries are sent in the first bucket of the next query. ``make drain-faults``, which CI runs,
 applies ``tests/cases/run_bench_faults.sh`` to that folder. On the present bench every run passes on the
 unchanged RTL and the three ``test=resets`` runs fail on each fault, each with candidates of a bucket that no
-scored posting reached (3.5 minutes with four copies built at once). With the bench of release 3.0, which
-had no such step, all twelve runs pass on each of the three faults and the script fails. ``land_q`` is high
-for one cycle as each word lands, so few passes of the step reset the core in such a cycle: with 12 passes
-no run failed on its fault; with 32 all three fail, and in seed 1 one pass of the 32 resets the core in such a
-cycle.
+scored posting reached (3.5 minutes with four copies built at once, at ``8de5d70``). ``land_q`` is high for
+one cycle as each word lands, so few passes of the step reset the core in such a cycle: in seed 1 one pass of
+the 32 does.
 
 Mutants
 ~~~~~~~

@@ -143,9 +143,9 @@ Closed after release 3.0, in the bench alone (the design and its layout are rele
 
 - A core reset during a drain: `test=resets` resets the core in each of the first 32 cycles of a drain and then
   checks a whole query. A flag of the drain's read pipeline (`read_q`, `land_q`, `held_q` in
-  `rtl/result_drain.sv`) that lost its reset let an entry of the candidate word read before the reset reach the
-  result port in the next query, and passed every run before; each of the three now fails the three
-  `test=resets` runs, and `make drain-faults` (in CI) plants them and fails if any passes.
+  `rtl/result_drain.sv`) that lost its reset would let an entry of the candidate word read before the reset
+  reach the result port in the next query; each of the three lost resets fails the three `test=resets` runs,
+  and `make drain-faults` (in CI) plants them and fails if any passes.
 
 Closed in release 3.0:
 
@@ -186,7 +186,7 @@ Open:
 - Planted fault `clear_late` is caught by one bench run only (`test=apb`).
 - The lost reset of `land_q` is caught by a thin margin: `land_q` is high for one cycle as each word lands, and
   in `test=resets` seed 1 one of the 32 drain resets falls in such a cycle (counted on a copy of the RTL with a
-  print added; seeds 2 and 3 were not counted). With 12 passes it passed every run.
+  print added; seeds 2 and 3 were not counted).
 - None of the mutants that sign-off draws falls in the `STALLS` logic, so only the planted faults
   (`make stalls-faults`, `make saturation-faults`) measure the bench there.
 - Spare coverage of a change the size of ECO 1 stays low (above).
